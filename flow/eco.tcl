@@ -43,15 +43,17 @@ proc report_slack {label} {
 }
 report_slack before
 
-# REPAIR
-# Cells that exist before the repair are locked, so that only new and resized
-# cells move in detailed placement.
+# Cells that exist before the ECO are locked around detailed placement, so
+# that only new and resized cells move.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# Global routing follows every edit from here on, so that the nets they touch
+# get new guides.
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
@@ -60,6 +62,54 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# ROOT CHAINS
+# The chains at the roots of clk_smp and hclk were set on placement
+# parasitics. On the routed database each gains or loses whole clkbuf_4 stages
+# until its mean insertion at the slow corner is within half a stage of
+# clk_core's.
+source [file dirname [info script]]/hooks/clock_figures.tcl
+set stage_ns 0.23
+set retuned {}
+
+proc slow_mean_ns {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means slow] * 1e9}]
+}
+
+set core_mean [slow_mean_ns clk_core]
+foreach {clock mux} {clk_smp u_smp_clock_mux.u_mux hclk u_bus_clock_mux.u_mux} {
+  set mux_inst [$block findInst $mux]
+  set root_net [[$mux_inst findITerm X] getNet]
+  set stages [expr {round(($core_mean - [slow_mean_ns $clock]) / $stage_ns)}]
+  lassign [$mux_inst getLocation] x y
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    insert_buffer -net [[[$mux_inst findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+      -location [list [expr {($x + 12000) / double($dbu)}] [expr {($y + 2720 * $stage) / double($dbu)}]] \
+      -buffer_name ${clock}_root_eco_$stage -net_name ${clock}_root_eco_net_$stage
+  }
+  for {set stage -1} {$stage >= $stages} {incr stage -1} {
+    set first ""
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} { set first [$iterm getInst] }
+    }
+    if {$first eq "" || ![string match ${clock}_root_* [$first getName]]} break
+    set chained [[$first findITerm X] getNet]
+    foreach iterm [$chained getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $chained
+  }
+  if {$stages != 0} { dict set retuned [$root_net getName] $root_net }
+  puts [format "eco: %s root chain changed by %d stages" $clock $stages]
+}
+report_clock_figures
+
+# REPAIR
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
@@ -85,7 +135,7 @@ foreach inst [$block getInsts] {
 }
 
 # Wires of every net whose pins moved or changed are rebuilt.
-set touched {}
+set touched $retuned
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

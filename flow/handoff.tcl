@@ -16,13 +16,17 @@ source $platform/setRC.tcl
 # PARASITICS
 # OpenRCX has one set of rules for the kit. The slow and fast views scale its
 # result by the 10% that separates the kit's corner rules from nominal, so
-# these files are estimates beside sign-off's own extraction.
-set scale [dict get {ss_100C_1v60 1.10 tt_025C_1v80 1.00 ff_n40C_1v95 0.90} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-write_spef $handoff/atyrau_demod_$corner.spef
-read_spef $handoff/atyrau_demod_$corner.spef
+# these files are estimates beside sign-off's own extraction. The func session
+# of each corner writes the file, and the shift session reads it.
+set spef $handoff/atyrau_demod_$corner.spef
+if {$mode eq "func"} {
+  set scale [dict get {ss_100C_1v60 1.10 tt_025C_1v80 1.00 ff_n40C_1v95 0.90} $corner]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  write_spef $spef
+}
+read_spef $spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1

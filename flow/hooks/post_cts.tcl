@@ -63,8 +63,8 @@ dict for {tap mean} $means {
 
 # GATE BALANCE
 # Below one gate tap, gates with a few flops finish early and copies with a
-# few hundred late. Clock buffers in front of each early gate bring the mean of
-# its flops within half a step of the flop taps.
+# hundred or more late. Clock buffers in front of each early gate bring the
+# mean of its flops within half a step of the flop taps.
 set flop_taps [dict filter $balanced key core_clock_tap_*]
 set gate_goal [mean_of [dict values $flop_taps]]
 set gate_step_ns 0.20
