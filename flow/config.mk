@@ -22,6 +22,15 @@ export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).l
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lib)
 export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
 
+# CORNERS
+# ORFS reads the corner list at every stage, so it sits ahead of all stage
+# sections and a change to it runs every stage again. Repair and timing run at
+# the slow and fast corners. The SRAMs have only a typical view, so it stands
+# in both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT       = $(FLOW_DIR)/synth.tcl
@@ -73,12 +82,6 @@ export PLACE_DENSITY         = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE
-# Repair and timing run at the slow and fast corners from here on. The SRAMs
-# have only a typical view, so it stands in both.
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
-
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.05
 
