@@ -26,7 +26,7 @@ step unit-tracking tests/unit/tracking/run.sh
 step unit-acquisition env LANES_LIST="16 32 48" tests/unit/acq/run.sh
 step unit-decode python3 tests/unit/decode/run.py
 step unit-bus tests/unit/bus/run.sh
-step signoff-function signoff run signoff/atyrau_demod.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step signoff-function signoff run signoff/atyrau_demod.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow

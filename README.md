@@ -57,7 +57,7 @@ of the rest for the timing-driven global placement.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command (`scripts/ci.sh`): unit tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan check and its fault test, `signoff run --early` |
+| `make ci` | the CI test command (`scripts/ci.sh`): unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, `signoff run --early` |
 | `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `route`, `final` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/atyrau_demod.toml` and the project's own checks |
 | `python3 tests/cases/gen_cases.py` | writes the bench vectors from the reference model |
