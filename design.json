@@ -94,7 +94,8 @@
       "+test=reset_core",
       "+test=reset_smp",
       "+test=reset_bus",
-      "+test=search"
+      "+test=search",
+      "+test=phr_cut"
     ]
   },
   "spec": "doc/specification.rst",

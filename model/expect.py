@@ -91,6 +91,21 @@ def _dropped_by_ctrl(frame, events):
 
 # RESETS
 
+def _cut_in_phr(frame, event):
+    # The sample reset stops the frame inside its PHR, so no PHR result and no status follow
+    if event.kind != "reset_smp":
+        return False
+    return (frame.phr + _lines(RESTART_CHIPS) <= event.sample
+            and event.sample + _lines(RESTART_CHIPS) < frame.psdu_start)
+
+
+def reported(frame, events):
+    """Whether the frame ends with a status at all."""
+    if _dropped_by_ctrl(frame, events):
+        return False
+    return not any(_cut_in_phr(frame, event) for event in events)
+
+
 def _aborted_by_reset(frame, event):
     reset_end = event.sample + event.length
     if frame.start >= reset_end + _lines(RESTART_CHIPS):
@@ -140,7 +155,7 @@ def expected_records(frames, events):
     limits = _overflow_limits(frames, events)
     records = []
     for frame in frames:
-        if _dropped_by_ctrl(frame, events):
+        if not reported(frame, events):
             continue
         length = len(frame.psdu)
 

@@ -53,3 +53,38 @@ output_ns = [0.0, 3.125]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[coverage.exclude]]
+module = "chip_buffer"
+text = ["fill[ch] <= read_here[ch] ? fill[ch] : fill[ch] + 9'd1;"]
+reason = "a channel writes its ring with a live chip at slot_cycle 7 or 2 and reads it at slot_cycle 0 or 5, so no cycle has a write and a read of one channel"
+
+[[coverage.exclude]]
+module = "corr_tree"
+text = ["if (in_enable[i]) begin"]
+reason = "at 16 lanes the pass counter runs 0 to 5 and every pass deals 16 of the 96 hypotheses, so every lane is enabled in every pass"
+
+[[coverage.exclude]]
+module = "frame_ctrl"
+text = ["if (trk_chip_locked) begin", "if (!trk_chip_locked) begin"]
+reason = "the lock command reaches tracking 17 to 24 cycles after the refine period's last chip, before the channel's next slot, and only frame control unlocks a channel, as it leaves LOCKING or SFD, so every chip in those states is locked"
+
+[[coverage.exclude]]
+module = "frame_ctrl"
+text = ["if (overflow[ch]) begin", "depth_value <= (depth[phr_held_channel][8])"]
+reason = "a chip ring fills only if the PHR result comes 256 chip periods after the last PHR chip, and the specification bounds the header decode latency at 57 chip periods"
+
+[[coverage.exclude]]
+module = "frame_ctrl"
+text = ["if (phr_chips_left[19]) begin"]
+reason = "the whole frame is in the ring at the PHR result only if the result comes at least 60 chip periods after the last PHR chip, the length of the shortest frame (3 octets at RM3), and the specification bounds the header decode latency at 57 chip periods; the late PHR of the bench run reset_smp reaches 49"
+
+[[coverage.exclude]]
+module = "frame_decode"
+text = ["end_depth <= depth_valid && depth_channel == dec_channel"]
+reason = "a channel's switch depth arrives with its PHR result, before any byte of that frame, and the last byte of its previous frame comes at least an SFD and a PHR (1,952 chip periods) earlier"
+
+[[coverage.exclude]]
+module = "viterbi"
+text = ["default: begin"]
+reason = "the scheduler state takes only its ten named values"

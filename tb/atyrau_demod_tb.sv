@@ -35,6 +35,7 @@ module atyrau_demod_tb;
   localparam int XFER_MAX       = 64;
   localparam int TAIL_SAMPLES   = 16384;   // decode and delivery time allowed after the last sample line
   localparam int QUIET_CYCLES   = 4000;    // hclk cycles watched for stray frames once all is in
+  localparam int DEPTH_LIMIT    = 56;      // chips, the header decode latency bound (4,406 + 15 cycles)
   localparam realtime SAMPLE_DELAY = 3ns;
   localparam realtime BUS_DELAY    = 1ns;
 
@@ -112,6 +113,20 @@ module atyrau_demod_tb;
 
   bit monitors_on = 0;
 
+  // A core reset abandons a read that has not reached the MAC port, and a bus reset clears the
+  // port, so the outputs may change without a transfer from the assertion until shortly after.
+  localparam int RESET_WINDOW_CYCLES = 32;
+  bit reset_window = 0;
+  int reset_quiet = 0;
+
+  always @(posedge hclk) begin
+    if (!rst_core_n || !hresetn)
+      reset_quiet = 0;
+    else if (reset_quiet < RESET_WINDOW_CYCLES)
+      reset_quiet++;
+    reset_window = reset_quiet < RESET_WINDOW_CYCLES;
+  end
+
   ahb_monitor ahb_check (
     .hclk      (hclk),
     .hresetn   (hresetn),
@@ -135,7 +150,8 @@ module atyrau_demod_tb;
     .mac_sof     (mac_sof),
     .mac_eof     (mac_eof),
     .mac_valid   (mac_valid),
-    .mac_ready   (mac_ready)
+    .mac_ready   (mac_ready),
+    .reset_window(reset_window)
   );
 
   // RUN SETTINGS
@@ -199,6 +215,14 @@ module atyrau_demod_tb;
     // The time step still completes after $finish, so the calling process stops here.
     forever
       @(posedge clk_core);
+  endtask
+
+  // Scoring goes on past a mismatch, so that one run lists every difference before it fails.
+  int mismatch_count = 0;
+
+  task automatic mismatch(input string reason);
+    $display("mismatch: %s", reason);
+    mismatch_count++;
   endtask
 
   // CLOCKS
@@ -666,33 +690,50 @@ module atyrau_demod_tb;
                      record_result[r], record_rate[r], record_length[r], amount);
   endfunction
 
+  function automatic string describe_status(input logic [31:0] value);
+    return $sformatf("%s (result %0d, rate %0d, length %0d, depth %0d)", hex32(value), value[30:28], value[27:26],
+                     value[10:0], value[25:18]);
+  endfunction
+
+  // A status that matches a later record is taken there, and the statuses passed over are listed.
   task automatic match_statuses();
     for (int c = 0; c < 8; c++) begin
       int s;
       s = 0;
       for (int r = 0; r < record_count; r++) begin
+        int found;
         if (record_channel[r] != c)
           continue;
         while (s < status_count && status_channel[s] != c)
           s++;
-        if (s < status_count && status_matches(r, status_value[s])) begin
+        found = -1;
+        for (int k = s; k < status_count && found < 0; k++)
+          if (status_channel[k] == c && status_matches(r, status_value[k]))
+            found = k;
+        if (found >= 0 && (found == s || !record_optional[r])) begin
+          for (int k = s; k < found; k++)
+            if (status_channel[k] == c)
+              mismatch($sformatf("channel %0d reported a status %s that no expected frame accounts for, ahead of %s", c,
+                                 describe_status(status_value[k]), describe_record(r)));
+          s = found;
           record_received[r] = 1;
           record_depth[r] = int'(status_value[s][25:18]);
           if (record_quality[r][31] && quality_value[s][29:0] != record_quality[r][29:0])
-            fail($sformatf("%s: CH_QUALITY reads link %0d frequency %0d, the model gives link %0d frequency %0d",
-                           describe_record(r), quality_value[s][13:0], $signed(quality_value[s][29:16]),
-                           record_quality[r][13:0], $signed(record_quality[r][29:16])));
+            mismatch($sformatf("%s: CH_QUALITY reads link %0d frequency %0d, the model gives link %0d frequency %0d",
+                               describe_record(r), quality_value[s][13:0], $signed(quality_value[s][29:16]),
+                               record_quality[r][13:0], $signed(record_quality[r][29:16])));
           s++;
         end else if (!record_optional[r]) begin
           if (s >= status_count)
-            fail($sformatf("%s: no status arrived", describe_record(r)));
-          fail($sformatf("%s: status reads %s", describe_record(r), hex32(status_value[s])));
+            mismatch($sformatf("%s: no status arrived", describe_record(r)));
+          else
+            mismatch($sformatf("%s: status reads %s", describe_record(r), describe_status(status_value[s])));
         end
       end
-      while (s < status_count && status_channel[s] != c)
-        s++;
-      if (s < status_count)
-        fail($sformatf("channel %0d reported a status %s that no expected frame accounts for", c, hex32(status_value[s])));
+      for (; s < status_count; s++)
+        if (status_channel[s] == c)
+          mismatch($sformatf("channel %0d reported a status %s that no expected frame accounts for", c,
+                             describe_status(status_value[s])));
     end
   endtask
 
@@ -751,11 +792,12 @@ module atyrau_demod_tb;
           f++;
         end else if (!record_exact[r]) begin
           skipped = r;
+        end else if (f >= mac_check.frame_count) begin
+          mismatch($sformatf("%s: no MAC frame arrived", describe_record(r)));
         end else begin
-          if (f >= mac_check.frame_count)
-            fail($sformatf("%s: no MAC frame arrived", describe_record(r)));
           report_frame(r, f);
-          fail($sformatf("%s: MAC frame differs", describe_record(r)));
+          mismatch($sformatf("%s: MAC frame differs", describe_record(r)));
+          f++;
         end
       end
       while (f < mac_check.frame_count && mac_check.frame_channel[f] != c)
@@ -765,27 +807,57 @@ module atyrau_demod_tb;
           $display("%s allows at most %0d bytes", describe_record(skipped), record_nbytes[skipped]);
           report_frame(skipped, f);
         end
-        fail($sformatf("channel %0d delivered a MAC frame of %0d transfers that no expected frame accounts for", c,
-                       mac_check.frame_size[f]));
+        mismatch($sformatf("channel %0d delivered a MAC frame of %0d transfers that no expected frame accounts for", c,
+                           mac_check.frame_size[f]));
       end
     end
   endtask
 
+  // Every run holds the switch depth to the worst case of the specification's header decode
+  // latency. The switch run and the late PHR of reset_smp have tighter bounds for their own load,
+  // given in their meta files.
   task automatic check_depths();
     int deepest;
+    int bound;
+    int late_channel;
+    int late;
     deepest = 0;
+    bound = DEPTH_LIMIT;
+    late_channel = -1;
+    late = -1;
+    if (test_name == "switch") begin
+      need_meta(10);
+      bound = int'(meta_memory[9]);
+    end
+    if (test_name == "reset_smp") begin
+      need_meta(5);
+      late_channel = int'(meta_memory[3]);
+    end
     for (int r = 0; r < record_count; r++) begin
       if (!record_received[r] || !result_has_fields(record_result[r]))
         continue;
       if (record_depth[r] > deepest)
         deepest = record_depth[r];
-      if (record_depth[r] >= 255)
-        fail($sformatf("%s: switch depth reads 255, so 256 chip periods or more", describe_record(r)));
+      if (record_depth[r] > bound)
+        mismatch($sformatf("%s: switch depth reads %0d chips, the bound is %0d", describe_record(r), record_depth[r], bound));
+      if (record_channel[r] == late_channel)
+        late = r;
     end
     if (test_name == "switch") begin
       if (record_count == 0)
         fail("switch run has no frames");
       $display("FIGURE switch_depth_chips %0d", deepest);
+    end
+    if (late_channel >= 0) begin
+      if (late < 0)
+        mismatch($sformatf("the late PHR of channel %0d was not received", late_channel));
+      else begin
+        $display("late PHR on channel %0d: switch depth %0d chips of a %0d-chip frame, bound %0d", late_channel,
+                 record_depth[late], 16 * record_length[late] + 12, int'(meta_memory[4]));
+        if (record_depth[late] > int'(meta_memory[4]))
+          mismatch($sformatf("%s: switch depth reads %0d chips, the bound for its load is %0d", describe_record(late),
+                             record_depth[late], int'(meta_memory[4])));
+      end
     end
   endtask
 
@@ -845,6 +917,8 @@ module atyrau_demod_tb;
     match_statuses();
     match_frames();
     check_depths();
+    if (mismatch_count > 0)
+      fail($sformatf("%0d mismatches against the expected frames, listed above", mismatch_count));
     if (test_name == "workload")
       report_throughput();
     if (test_name == "search")
@@ -1190,7 +1264,7 @@ module atyrau_demod_tb;
     start = int'(meta_memory[1]);
     release_index = start + int'(meta_memory[2]);
     serve_until(start);
-    if (test_name != "reset_smp" && mac_check.open_count == 0)
+    if (test_name inside {"reset_core", "reset_bus"} && mac_check.open_count == 0)
       fail("no MAC frame is open when the reset is asserted, so the case does not reach mid-frame");
     $display("%s asserted at sample %0d with %0d MAC frames open", test_name, sample_index, mac_check.open_count);
 
@@ -1261,7 +1335,7 @@ module atyrau_demod_tb;
       last_status[c] = '0;
     end
     if (!(test_name inside {"workload", "rates", "switch", "ppm", "errors", "overflow", "ahb", "reset_core", "reset_smp",
-                            "reset_bus", "search"}))
+                            "reset_bus", "search", "phr_cut"}))
       fail({"unknown test ", test_name});
     load_vectors();
     if (test_name == "overflow")
@@ -1288,7 +1362,7 @@ module atyrau_demod_tb;
 
     if (test_name == "ahb") begin
       ahb_scenario();
-    end else if (test_name inside {"reset_core", "reset_smp", "reset_bus"}) begin
+    end else if (test_name inside {"reset_core", "reset_smp", "reset_bus", "phr_cut"}) begin
       reset_scenario();
     end else begin
       first_access(8'hFF);

@@ -7,7 +7,8 @@ module mac_monitor (
   input logic       mac_sof,
   input logic       mac_eof,
   input logic       mac_valid,
-  input logic       mac_ready
+  input logic       mac_ready,
+  input logic       reset_window     // a reset of the core or the bus side is near
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -32,6 +33,13 @@ module mac_monitor (
   logic       held_sof = 0;
   logic       held_eof = 0;
   int         reset_edges = 0;
+
+  // IDLE OUTPUTS
+  // Between transfers the outputs change only at the pick of the next one, three hclk cycles
+  // ahead of mac_valid for a byte and together with it for a close transfer.
+  localparam int PICK_LEAD = 3;
+  logic [12:0] idle_value = '0;
+  int          idle_change_age = -1;
 
   initial begin
     for (int c = 0; c < 8; c++)
@@ -68,6 +76,19 @@ module mac_monitor (
           fail($sformatf("transfer changed while not ready: data %h->%h channel %0d->%0d sof %0b->%0b eof %0b->%0b",
                          held_data, mac_data, held_channel, mac_channel, held_sof, mac_sof, held_eof, mac_eof));
       end
+      if (mac_valid || reset_window) begin
+        idle_change_age = -1;
+      end else begin
+        if (idle_change_age >= 0)
+          idle_change_age++;
+        if ({mac_data, mac_channel, mac_sof, mac_eof} != idle_value)
+          idle_change_age = 0;
+        if (idle_change_age > PICK_LEAD)
+          fail($sformatf("outputs changed to data %h channel %0d sof %0b eof %0b with no transfer %0d cycles later",
+                         mac_data, mac_channel, mac_sof, mac_eof, PICK_LEAD));
+      end
+      idle_value = {mac_data, mac_channel, mac_sof, mac_eof};
+
       stalled = mac_valid && !mac_ready;
       held_data = mac_data;
       held_channel = mac_channel;

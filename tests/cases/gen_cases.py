@@ -15,11 +15,17 @@ Gaussian noise of 2 LSB rms.
 
 Every frame has a carrier offset within 20 kHz either way, a random carrier
 phase, a fractional start and an SNR of 18 to 22 dB over the sampled band. Its
-chip rate is within 20 ppm of nominal, except in workload and switch, which use
-the nominal rate, and in ppm, which uses +80 and -80 ppm. The errors run also
-carries two weak frames (channels 5 and 7, 5.0 and 4.5 dB) that decode with bit
-errors. Their result and bytes come from the receiver model rather than from the
-PSDU that was sent.
+chip rate is within 20 ppm of nominal, except in workload, switch and the last
+frames of reset_smp, which use the nominal rate, and in ppm, which uses +80 and
+-80 ppm. The errors run also carries two weak frames (channels 5 and 7, 5.1 and
+4.5 dB) whose payload decodes with bit errors, and a weaker one (channel 6,
+3.0 dB) whose PHR check fails. Their result and bytes come from the receiver
+model rather than from the PSDU that was sent.
+
+A cut frame's signal ends inside its PHR. Without a reset the channel decodes
+the rest of the PHR from noise, and the receiver model must agree that the PHR
+check then fails. A frame that the sample reset cuts inside its PHR has no PHR
+result, no status and no record.
 
 expect.hex starts with the number of records. Each record is a header word, an
 nbytes word, a quality word and then the L PSDU bytes, one per word:
@@ -50,9 +56,11 @@ rates, ppm
     One signed word per channel: the sender's chip-rate offset, rounded to the
     nearest ppm.
 switch
-    One word per channel: the sample index of the last PHR chip.
+    One word per channel: the sample index of the last PHR chip, then the largest
+    switch depth in chips that the header decode latency of the specification
+    allows with eight PHR blocks queued.
 errors
-    Nothing more.
+    Nothing more. Channel 2 starts with a cut frame that ends PHR_ERROR.
 overflow
     The sample index at which the testbench raises mac_ready, which it holds low
     from the first line until then.
@@ -60,11 +68,19 @@ ahb
     The sample index of the CTRL write, then the value written (0x3F). Channel 6
     has a frame in progress at the write and completes it. Channel 7's frame
     starts later, is not received and has no record.
-reset_core, reset_smp, reset_bus
+reset_core, reset_smp, reset_bus, phr_cut
     The sample index at which the testbench asserts the run's reset, then the
-    number of clk_smp cycles it stays asserted. In reset_smp, every channel but
-    channel 6 is in mid-payload at the reset and ends ABORTED, while the frame
-    of channel 6 has left the air and completes.
+    number of clk_smp cycles it stays asserted. reset_smp and phr_cut assert
+    rst_smp_n.
+    In reset_smp, channels 0, 2, 3, 4, 5 and 7 are in mid-payload at the reset
+    and end ABORTED, channel 1 is inside its PHR and ends without a status, and
+    the frame of channel 6 has left the air and completes. Two more words follow:
+    the channel whose PHR the decoder serves last after the reset, while channel
+    6 decodes a full PSDU block and seven PHRs wait, and the largest switch depth
+    that the header decode latency allows for that load. That channel carries the
+    shortest frame, 60 chips at RM3.
+    In phr_cut, channel 3 receives a frame whose PHR fails, then a frame that
+    the reset cuts inside its PHR.
 search
     One word per channel: the number of preamble periods of its frame. A frame
     whose preamble is shorter than ceil(96/LANES) + 2 periods may be missed, and
@@ -89,17 +105,38 @@ TAIL_CHIPS = 40
 RESET_CYCLES = 64
 LANES = 16
 WEAK_SNR_DB = 5.0
-WORKERS = 6
+WORKERS = 4
 
 # PHR decode latencies, in ring chips after the last PHR chip, between which the decoder's can lie.
 # A quality value that differs between the two depends on timing that the model does not reproduce.
 PHR_DELAYS = (3, 56)
 SHORT_FRAMES = [(3, 8), (2, 8), (1, 4), (3, 12)]
 
+# HEADER DECODE LATENCY
+# Worst-case terms of the specification's header decode latency table, in core cycles. A switch
+# depth above the sum for a run's load means a late rate mode.
+CHIP_CYCLES = 80
+LAST_CHIP_TO_VALUE = 13
+VALUE_TO_BLOCK = 3
+PSDU_BLOCK_CYCLES = 2128
+QUEUED_TRACEBACK_CYCLES = 60
+PHR_BLOCK_CYCLES = 272
+LAST_TRACEBACK_CYCLES = 38
+PHR_CHECK_CYCLES = 1
+DEPTH_RECORD_CYCLES = 2
+
+
+def depth_bound(phr_blocks, psdu_block):
+    cycles = (LAST_CHIP_TO_VALUE + VALUE_TO_BLOCK + phr_blocks * PHR_BLOCK_CYCLES + LAST_TRACEBACK_CYCLES
+              + PHR_CHECK_CYCLES + DEPTH_RECORD_CYCLES)
+    if psdu_block:
+        cycles += PSDU_BLOCK_CYCLES + QUEUED_TRACEBACK_CYCLES
+    return -(-cycles // CHIP_CYCLES)
+
 
 class Placement:
     def __init__(self, channel_index, psdu, rate, start_us, periods, ppm, cfo_hz, phase, snr_db,
-                 corrupt_hcs, corrupt_fcs):
+                 corrupt_hcs, corrupt_fcs, cut=None):
         self.channel = channel_index
         self.rate = rate
         self.start_us = start_us
@@ -112,10 +149,16 @@ class Placement:
         self.chips, self.markers = phy.frame_chips(psdu, rate, periods, corrupt_hcs, corrupt_fcs)
         self.psdu = self.markers["psdu_sent"]
 
+        # The signal of a cut frame ends after its first cut PHR chips
+        self.cut = cut
+        if cut is not None:
+            self.markers["end"] = self.markers["phr"] + cut
+            self.chips = self.chips[:self.markers["end"]]
+
         coded = phy.psdu_coded_bits(len(self.psdu))
         first_block = self.markers["psdu"] + min(phy.BLOCK, coded) * phy.CHIPS_PER_CODED_BIT[rate]
         self.frame = expect.Frame(
-            channel=channel_index, psdu=self.psdu, rate=rate, hcs_ok=not corrupt_hcs,
+            channel=channel_index, psdu=self.psdu, rate=rate, hcs_ok=not corrupt_hcs and cut is None,
             preamble_periods=periods, start=self.line(0), phr=self.line(self.markers["phr"]),
             psdu_start=self.line(self.markers["psdu"]), first_block=self.line(first_block),
             end=self.line(self.markers["end"]))
@@ -141,7 +184,7 @@ class Run:
         self.min_lines = 0
 
     def add(self, channel_index, rate, length, start_us, periods=16, ppm=None, fraction=None,
-            corrupt_hcs=False, corrupt_fcs=False, snr_db=None):
+            corrupt_hcs=False, corrupt_fcs=False, snr_db=None, cut=None):
         rng = self.rng
         payload = rng.integers(0, 256, length - 2, dtype=np.uint8).tobytes()
         if ppm is None:
@@ -151,7 +194,7 @@ class Run:
         placement = Placement(
             channel_index, phy.with_fcs(payload), rate, start_us + fraction, periods, ppm,
             cfo_hz=rng.uniform(-20e3, 20e3), phase=rng.uniform(0, 2 * np.pi),
-            snr_db=rng.uniform(18.0, 22.0), corrupt_hcs=corrupt_hcs, corrupt_fcs=corrupt_fcs)
+            snr_db=rng.uniform(18.0, 22.0), corrupt_hcs=corrupt_hcs, corrupt_fcs=corrupt_fcs, cut=cut)
         if snr_db is not None:
             placement.snr_db = snr_db
             placement.weak = True
@@ -190,6 +233,7 @@ def switch():
     for c in range(CHANNELS):
         run.add(c, c % 4, lengths[c % 4], 40, fraction=0.2 + 0.05 * c)
     run.meta = [p.line(p.markers["psdu"] - 1) for p in run.placements]
+    run.meta.append(depth_bound(CHANNELS, False))
     return run
 
 
@@ -204,19 +248,26 @@ def ppm():
 
 
 def errors():
-    run = Run("errors", 15)
+    run = Run("errors", 29)
     first = run.add(0, 3, 8, 40, corrupt_hcs=True)
     run.add(0, 2, 16, first.end_us() + 30)
     run.add(1, 1, 12, 60, corrupt_fcs=True)
-    run.add(2, 3, 30, 80)
+    run.add(2, 3, 30, 2560)
     run.add(3, 3, 24, 100, corrupt_fcs=True)
     fourth = run.add(4, 2, 10, 120, corrupt_hcs=True)
     run.add(4, 3, 20, fourth.end_us() + 30)
-    run.add(6, 1, 10, 1500)
+    run.add(6, 1, 10, 1510, snr_db=3.0)
 
-    # Weak frames decode with bit errors, and the model gives the bytes and the result
-    run.add(5, 3, 40, 200, snr_db=WEAK_SNR_DB)
+    # Weak frames decode with bit errors, and the model gives the bytes and the result. The
+    # starts of channels 5 and 6 put one search pass of each within a few LSB of the detection
+    # threshold, so the pass energy and the lane maximum must be exact. Channel 7 has so many
+    # errors that its bytes depend on the state each traceback starts from.
+    run.add(5, 3, 40, 208.5, snr_db=WEAK_SNR_DB + 0.1)
     run.add(7, 3, 40, 230, snr_db=WEAK_SNR_DB - 0.5)
+
+    # The signal ends in the middle of a PHR bit, and channel 2 decodes the rest of its PHR from
+    # noise before the frame at 2560 us
+    run.add(2, 3, 30, 30, cut=20 * 32 + 13)
     return run
 
 
@@ -276,9 +327,9 @@ def reset_core():
 
 def reset_smp():
     run = Run("reset_smp", 22)
-    on_air = [run.add(c, 3, 60, 40 + 9 * c) for c in (0, 1, 2, 3, 4, 5, 7)]
+    on_air = [run.add(c, 3, 60, 40 + 9 * c) for c in (0, 2, 3, 4, 5, 7)]
 
-    # Seven channels are in mid-payload at the reset and abort together, so the abort queue holds
+    # Six channels are in mid-payload at the reset and abort together, so the abort queue holds
     # channel 7 after channel 6 has been passed over
     reset = max(p.frame.first_block for p in on_air) + expect.LINES_PER_CHIP * (expect.FIRST_BYTES_CHIPS + 40)
     reset -= reset % 8
@@ -288,15 +339,42 @@ def reset_smp():
     chips = len(phy.frame_chips(bytes(24), 3)[0])
     run.add(6, 3, 24, reset / 16 - 2 * expect.RESTART_CHIPS - chips - 9, fraction=0.5)
 
-    restart = max(p.end_us() for p in run.placements) + 30
-    for c in range(CHANNELS):
-        run.add(c, *SHORT_FRAMES[c % 4], restart + 11 * c)
-    run.meta = [reset, RESET_CYCLES]
+    # Channel 1 is in PHR bit 30 at the reset, which leaves its deinterleaver block open until
+    # the next SFD. Its signal ends just after the reset.
+    run.add(1, 3, 24, reset / 16 - (16 + 1 + 30) * 32 - 11, fraction=0.3, cut=31 * 32 + 20)
+
+    # After the reset, the other seven PHRs end together two chips after the first PSDU block of
+    # channel 6 is ready, so they wait for that block. A lone channel has its PHR result four
+    # chips after its last PHR chip, and one block holds 512 values. The round robin then serves
+    # channel 5 last, which carries the shortest frame.
+    long_frame = run.add(6, 3, 32, reset / 16 + 30, fraction=0.4)
+    ready = long_frame.time(long_frame.markers["psdu"] + 4 + phy.BLOCK)
+    late = 5
+    for c in (7, 0, 1, 2, 3, 4, 5):
+        rate, length = (3, 3) if c == late else SHORT_FRAMES[c % 4]
+        start = ready + 2 - (16 + 1 + 60) * 32
+        run.add(c, rate, length, start, ppm=0.0, fraction=0.2 + 0.05 * c)
+    run.meta = [reset, RESET_CYCLES, late, depth_bound(CHANNELS - 1, True)]
     return run
 
 
 def reset_bus():
     return _reset_mid_frame("reset_bus", 20, "reset_bus")
+
+
+def phr_cut():
+    run = Run("phr_cut", 23)
+    failed = run.add(3, 3, 3, 30, periods=9, corrupt_hcs=True)
+
+    # The sample reset stops the next frame of channel 3 in PHR bit 10, after a frame whose PHR
+    # failed, so the cut frame must end without a status
+    cut = run.add(3, 3, 8, failed.end_us() + 20, periods=9, cut=12 * 32)
+    reset = cut.line(cut.markers["phr"] + 10 * 32 + 5)
+    reset -= reset % 8
+    run.events.append(expect.Event("reset_smp", reset, RESET_CYCLES))
+    run.min_lines = reset + 8 * 200
+    run.meta = [reset, RESET_CYCLES]
+    return run
 
 
 def search():
@@ -307,7 +385,7 @@ def search():
     return run
 
 
-RUNS = [workload, rates, switch, ppm, errors, overflow, ahb, reset_core, reset_smp, reset_bus, search]
+RUNS = [workload, rates, switch, ppm, errors, overflow, ahb, reset_core, reset_smp, reset_bus, search, phr_cut]
 
 
 # RENDERING
@@ -340,7 +418,7 @@ def render(run):
         i_rail[:, c], q_rail[:, c] = channel.quantize(stream)
 
         for p in placements:
-            if not p.weak:
+            if not p.weak and p.cut is None:
                 _check_decodable(run, p, i_rail[:, c] + 1j * q_rail[:, c])
 
     tags = np.tile(np.arange(CHANNELS), per_channel)
@@ -390,7 +468,7 @@ def quality_words(run, samples, records):
 
     reset_aborts = [e for e in run.events if e.kind in ("reset_core", "reset_bus")]
     placements = sorted(run.placements, key=lambda p: (p.channel, p.start_us))
-    kept = [p for p in placements if not expect._dropped_by_ctrl(p.frame, run.events)]
+    kept = [p for p in placements if expect.reported(p.frame, run.events)]
     assert len(kept) == len(records)
     words = []
     unchecked = []
@@ -401,6 +479,9 @@ def quality_words(run, samples, records):
         reports = [f.get(id(p)) for f in found]
         if p.weak:
             _take_outcome(run, p, record, reports)
+        if p.cut is not None:
+            assert all(r is not None and not r.phr_ok for r in reports), \
+                f"{run.name}: the cut frame on channel {p.channel} passes its PHR check"
         same = all(r is not None for r in reports) and len({(r.link, r.frequency) for r in reports}) == 1
         if not same:
             words.append(0)
@@ -415,8 +496,12 @@ def _take_outcome(run, p, record, reports):
     outcomes = {(r.phr_ok, r.result, r.data, r.phr_start_busy) for r in reports if r is not None}
     assert len(outcomes) == 1 and len(reports) == len(PHR_DELAYS), f"{run.name}: weak frame on channel {p.channel}"
     phr_ok, result, data, busy = outcomes.pop()
-    assert phr_ok and not busy, f"{run.name}: weak frame on channel {p.channel} loses its PHR"
+    assert not busy, f"{run.name}: weak frame on channel {p.channel} starts its PHR before its SFD result"
     record.result = result
+    if not phr_ok:
+        record.nbytes = 0
+        print(f"{run.name}: weak frame on channel {p.channel} fails its PHR check")
+        return
     record.psdu = data
     print(f"{run.name}: weak frame on channel {p.channel} gives result {result}, "
           f"{sum(a != b for a, b in zip(data, p.psdu))} of {len(data)} bytes wrong")
