@@ -177,8 +177,8 @@ module frame_decode (
     end
   end
 
-  // Clearing length and byte count closes every channel's frame. The other fields are loaded
-  // with the PHR before they are read.
+  // Clearing length and byte count closes every channel's frame, and a header that fails
+  // its check leaves them cleared. The other fields are loaded with the PHR before they are read.
   always_ff @(posedge clk) begin
     if (rst) begin
       length <= '0;
@@ -187,7 +187,7 @@ module frame_decode (
       for (int channel = 0; channel < 8; channel++) begin
         if (dec_channel == 3'(channel)) begin
           if (phr_done) begin
-            length[channel] <= head_length;
+            length[channel] <= head_ok ? head_length : 11'd0;
             byte_count[channel] <= 11'd0;
           end else if (psdu_byte) begin
             byte_count[channel] <= byte_next[channel];
