@@ -1218,8 +1218,10 @@ faces the central band.
   keeps the placer's logic out of the channels and still admits repair buffers. The 172
   SRAM pin buffers are fixed beside their pins before placement, and a 2 um halo keeps
   other cells off the macro faces.
-- A macro's top edge is placed 0.8 um above a multiple of 6.9 um, where the kit's SRAM top
-  pins route.
+- The face of each macro that carries its data pins lies 1.74 um beyond a multiple of
+  6.9 um, the global router's grid, so that the 1.06 um pins sit wholly in the first grid
+  cell outside the macro. At 0.8 um the south row's read data pins reached into the
+  macro's own grid cells, where the router has no vertical capacity (run R06).
 - The central band follows the data from west to east: samples and tracking, correlator
   lanes beside the chip buffers, despreader and deinterleaver, the Viterbi decoder between
   the survivor macros and the path metrics, then CRC, the FIFO write side, and mac_if and

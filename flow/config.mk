@@ -53,8 +53,8 @@ export TAP_AREA_SHARE    = 0.017
 export MACRO_BAND      = 110
 export MACRO_GAP_MIN   = 60
 export MACRO_END_SPACE = 40
-export MACRO_TOP_PITCH  = 6.9
-export MACRO_TOP_OFFSET = 0.8
+export MACRO_FACE_PITCH  = 6.9
+export MACRO_FACE_OFFSET = 1.74
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/hooks/core_size.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

@@ -80,10 +80,13 @@ foreach width $column_widths {
 }
 
 # PLACEMENT
-# A top edge about 0.8 um above a multiple of 6.9 um left the top pins of the
-# kit's SRAMs routable, where other offsets overflowed.
-set pitch $::env(MACRO_TOP_PITCH)
-set offset $::env(MACRO_TOP_OFFSET)
+# The face with the data pins lies 1.74 um beyond a line of the global
+# router's 6.9 um grid, so that its 1.06 um pins sit wholly in the first grid
+# cell outside the macro. With the top face 0.8 um above a line, the south
+# row's read data pins reached into the macro's own grid cells, which have no
+# vertical capacity, and global routing overflowed above the survivor SRAM.
+set pitch $::env(MACRO_FACE_PITCH)
+set offset $::env(MACRO_FACE_OFFSET)
 set band $::env(MACRO_BAND)
 foreach row {south north} wrappers [list $south_row $north_row] {
   set column 0
@@ -100,11 +103,12 @@ foreach row {south north} wrappers [list $south_row $north_row] {
 
     if {$row == "south"} {
       set top [expr {$core_y0 + $band + $height}]
+      set top [expr {round(($top - $offset) / $pitch) * $pitch + $offset}]
+      set y [expr {$top - $height}]
     } else {
-      set top [expr {$core_y1 - $band}]
+      set y [expr {$core_y1 - $band - $height}]
+      set y [expr {round(($y + $offset) / $pitch) * $pitch - $offset}]
     }
-    set top [expr {round(($top - $offset) / $pitch) * $pitch + $offset}]
-    set y [expr {$top - $height}]
 
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

@@ -1,3 +1,4 @@
+import math
 import re
 import sys
 from collections import Counter, defaultdict
@@ -28,7 +29,7 @@ CLOCK_SPAN_UM = 200.0  # clocks and resets within the bottom 200 um of the west 
 SCAN_SPAN_UM = 400.0  # scan ports within 400 um of the west end of the south edge
 TAP_DISTANCE_UM = 15.0
 TAP_ROW_MIN_UM = 14.0
-TOP_EDGE_TOLERANCE_UM = 0.05
+FACE_EDGE_TOLERANCE_UM = 0.05
 
 # The core is sized before taps, scan replacement and the placer's port and
 # repair buffers exist. Scan and buffers added 17 to 18% to the synthesised
@@ -129,8 +130,8 @@ def check(db_path, config_path):
 
     # MACRO ROWS
     band = float(config["MACRO_BAND"])
-    pitch = float(config["MACRO_TOP_PITCH"])
-    offset = float(config["MACRO_TOP_OFFSET"])
+    pitch = float(config["MACRO_FACE_PITCH"])
+    offset = float(config["MACRO_FACE_OFFSET"])
     gap_min = float(config["MACRO_GAP_MIN"])
     end_space = float(config["MACRO_END_SPACE"])
     middle = (core.yMin() + core.yMax()) / 2
@@ -159,10 +160,14 @@ def check(db_path, config_path):
                    f"{row} row, outer band {outer:.1f} um against {band:.0f}, "
                    f"status {inst.getPlacementStatus()}{'' if inside else ', outside the core'}")
 
-            top = um(box.yMax())
-            remainder = (top - offset) - pitch * round((top - offset) / pitch)
-            report(abs(remainder) <= TOP_EDGE_TOLERANCE_UM, f"{name}/top_edge",
-                   f"top {top:.2f} um, {offset + remainder:.2f} um above a multiple of {pitch}")
+            if row == "south":
+                edge = um(box.yMax())
+                beyond = edge - pitch * math.floor(edge / pitch)
+            else:
+                edge = um(box.yMin())
+                beyond = pitch * math.ceil(edge / pitch) - edge
+            report(abs(beyond - offset) <= FACE_EDGE_TOLERANCE_UM, f"{name}/data_face",
+                   f"data face at {edge:.2f} um, {beyond:.2f} um beyond a multiple of {pitch} (want {offset})")
 
             data = face(box, pin_boxes(inst, ["dout1*"]))
             side = face(box, pin_boxes(inst, ["addr1*", "csb1", "clk1"], {"W", "E"}))

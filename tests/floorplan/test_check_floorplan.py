@@ -92,6 +92,7 @@ FAULTS = [
     ("scan_chain_cut", cut_scan_chain, None, "scan"),
     ("met5_signals", None, ("MAX_ROUTING_LAYER", "met5"), "routing_layers"),
     ("utilisation_off", None, ("CORE_UTILIZATION", "40"), "utilisation"),
+    ("data_face_off", None, ("MACRO_FACE_OFFSET", "0.8"), "macro/u_sv1/data_face"),
 ]
 
 
