@@ -2,6 +2,32 @@ source $::env(CLOCK_FIGURES_TCL)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# TRUNK INVERTERS
+# At ss_100C_1v60 a chain of clkinv_16 crosses a millimetre of met3 in
+# 0.34 ns, against 0.57 ns for clkbuf_16, whose first stage is small. The
+# trunk stages that drive the long wires become inverters here, after the
+# tree, because the flow splits every clock inverter to one load each before
+# it builds the tree. Each path from a root to a tap passes four of them on
+# clk_core and two on hclk.
+set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set inverted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(core_clock_(root|corner|spine_west|spine_east|column_[0-9]+)|bus_clock_(south|east))_buffer$} $name -> stage]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+  set inverter [odb::dbInst_create $block $inverter_master ${stage}_inverter]
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $input
+  [$inverter findITerm Y] connect $output
+  incr inverted
+}
+puts "trunk inverters: $inverted"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
