@@ -338,7 +338,7 @@ SFD
 
 After lock, lanes 0, 1 and 2 sum the on-rail soft value s (shifted right by 3 and clamped
 to +-255) against P32 (cP) and S32 (cS), and its magnitude (E), over every full aligned
-period. The SFD is found when cS > cP and 2 cS > E, and the frame starts at the next chip.
+period. The SFD is found when cS > cP and 4 cS > 3 E, and the frame starts at the next chip.
 A channel that finds no SFD within 24 periods of the lock is unlocked and searches again.
 
 cS is 32 times the mean on-rail amplitude on the scale of the despread values. The channel
