@@ -70,3 +70,13 @@ A dash means the stage was not reached.
      - 0 after 9 iterations
      - -
      - r05-first-route.rst
+   * - R06
+     - f7b2442
+     - global route (failed, 13 overflow)
+     - +0.73
+     - 0
+     - +0.05
+     - 13
+     - -
+     - -
+     - r06-global-route-overflow.rst
