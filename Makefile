@@ -129,9 +129,11 @@ handoff: eco
 
 # SIGN-OFF
 # The signoff command judges the ECO's database and GDS; the project's own checks follow,
-# and the target fails if either does.
+# and the target fails if either does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: eco
-	signoff run $(TOML); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	signoff run $(TOML) $(SIGNOFF_ARGS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 # OWN CHECKS
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/atyrau_demod
