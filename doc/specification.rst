@@ -1063,8 +1063,11 @@ pair, in both modes and at the three corners.
 - Insertion. The clocks enter at the southwest corner. The farthest sinks are at the east
   end of the core, about 1 mm up the west side and 2.9 mm along the central band. We budget
   about 1 ns for the leaf levels below the spine, which leaves about 2.5 ns for the trunk
-  and spine, or 0.6 ns a millimetre at the slow corner. Trunks use clock buffers and a
-  double-width, double-spacing rule on met3 and met4. clk_smp reaches only sample_capture,
+  and spine, or 0.6 ns a millimetre at the slow corner. A chain of clkbuf_16 costs 0.57 to
+  0.9 ns a millimetre at ss, and one of clkinv_16 0.34 to 0.46 ns, so the stages that drive
+  the long trunk wires are clkinv_16, four on every clk_core path and two on hclk, and the
+  taps are clock buffers (run R06). Trunk wires take a double-width, double-spacing rule on
+  met3 and met4. clk_smp reaches only sample_capture,
   so its root gets a chain of clock buffers (not delay cells, so that it tracks the other
   trees across corners) that brings its insertion up to clk_core's.
 - Spread of the means. Every clk_smp-to-clk_core and clk_core-to-hclk path is a timed
