@@ -97,40 +97,47 @@ more trials changed the gate taps.
      - b: inverters after the tree
      - c: b, gate taps twice as dense
      - d: c, gate copies of 64 flops
+     - e: c, gate copies of 24 flops
    * - mean insertion
      - 4.88
      - 4.60
      - 4.02
      - 3.84
      - 3.80
+     - 3.78
    * - largest insertion
      - 5.47
      - 5.20
      - 4.59
      - 4.58
      - 4.58
+     - 5.05
    * - skew
      - 0.97
      - 0.92
      - 1.00
      - 1.21
      - 1.21
+     - 1.62
    * - spread of the three means, slow / fast
      - 0.10 / 0.14
      - 0.08 / 0.41
      - 0.15 / 0.16
      - 0.28 / 0.16
      - 0.31 / 0.16
+     - 0.33 / 0.16
    * - hold buffers after the tree
      - 338
      - 329
      - 228
      - 222
      - 207
+     - 84
 
 Trial b is taken (commit ae3488c). In c and d the latest branch moved to a gate of the
 survivor write data, whose tree is three levels deep, so the largest insertion stayed at
-4.58 ns while the early branches got earlier and the skew grew. The target is still missed
+4.58 ns while the early branches got earlier and the skew grew. In e the many small gate
+copies loaded the gate taps, and the latest branch reached 5.05 ns. The target is still missed
 by about 1.1 ns: the trunk reaches its columns at about 2.1 ns, and a gate tap, a gate and
 two levels below it add 1.9 to 2.4 ns.
 
