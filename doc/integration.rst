@@ -4,9 +4,9 @@ ATYRAU-DEMOD integration notes
 ATYRAU-DEMOD is delivered as one flat hard block, ``atyrau_demod``, in sky130hd with eight
 SRAM macros inside. It has one supply pair, four clock inputs, three resets, the sample bus
 from the front end on the west edge, and the AHB-Lite slave and the MAC byte stream on the
-east edge. The outline is a rectangle of about 2.99 by 2.15 mm (a core of about 2973 by
-2124 um with about 10 um of margin), sized from the synthesised netlist, and it is fixed
-from the measured area at RTL freeze. The function, ports and
+east edge. The outline is a rectangle of 3015.76 by 2162.40 um (a core of 2995.52 by
+2140.64 um with about 10 um of margin), sized from the synthesised netlist of the frozen
+RTL. The function, ports and
 registers are in the specification and the interface description.
 
 Pins

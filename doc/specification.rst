@@ -1139,7 +1139,13 @@ synthesised netlist, with every flop counted as the scan flop that replaces it r
 the floorplan, so the starting utilisation is that of the netlist that is placed. At
 16 lanes this gives a core of about 2973 by 2124 um at 46% after the taps, about 70 um wider
 and 50 um taller than the estimate, which widens each gap to about 121 um and the central
-band to about 1,065 um. The outline is fixed from the measured area at RTL freeze.
+band to about 1,065 um.
+
+The outline is fixed from the netlist of the frozen RTL (85,601 cells, 668,436 um2 of
+standard cells and 2,101,217 um2 of macros at synthesis, run R07): a core of 2995.52 by
+2140.64 um (1.399 to 1) and a die of 3015.76 by 2162.40 um. The core is sized for 46% with
+the scan flops and taps counted, and the floorplan check reads 46.2% after global
+placement.
 
 On the core sized from the estimate, the scan replacement and the placer's port and repair
 buffers had added 17 to 18% to the synthesised area and taken utilisation to 48.2%. An
