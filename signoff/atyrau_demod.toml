@@ -54,6 +54,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every writable register (CTRL, IRQ_STATUS, IRQ_ENABLE) is eight bits wide and takes hwdata[7:0], and a transfer is taken on htrans[1] alone, since the slave treats NONSEQ and SEQ alike and ignores IDLE and BUSY"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[15]"]
+reason = "no register has a bit 15: ID reads 0x41545944, CH_STATUS leaves bits 17 to 11 at 0 and CH_QUALITY bits 15 and 14, and the eight-bit registers read 0 above bit 7"
+
 [[coverage.exclude]]
 module = "chip_buffer"
 text = ["fill[ch] <= read_here[ch] ? fill[ch] : fill[ch] + 9'd1;"]
