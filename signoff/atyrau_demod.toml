@@ -49,6 +49,12 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 3.125]
 
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the eight chains by location after global placement, so the synthesised netlist and the RTL have the scan ports but no chains"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
