@@ -80,3 +80,13 @@ A dash means the stage was not reached.
      - -
      - -
      - r06-global-route-overflow.rst
+   * - R07
+     - ae3488c
+     - sign-off (FAIL, 19 of 29 checks pass)
+     - +0.31
+     - 0
+     - +0.004 (ff)
+     - 0
+     - 13
+     - 869,066
+     - r07-first-signoff.rst

@@ -8,50 +8,83 @@ decodes the rate-1/2, K = 7 code with a 64-state soft Viterbi decoder, checks th
 hands decoded bytes to the MAC on the east edge, with an AHB-Lite register slave. It is
 hardened flat in sky130hd as one level, `atyrau_demod`, with eight SRAM macros, at 80 MHz.
 
-![Placed design](runs/r03-placement.png)
+![Routed design](runs/r07-route.png)
 
-The design is **not signed off**. The table gives every target against its measured figure
-and the run that gave it. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 9f33971 (LANES = 16): later
+RTL changes need a reason from a report, a review or a failing test. The table gives every
+target against its measured figure and the run that gave it, and `signoff/pending` lists
+what is still open.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +1.04 ns worst setup slack after placement, before the clock tree (goal at this stage: no worse than -0.625 ns) | run R03 |
+| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.311 ns worst setup at ss in func (estimate: 8 clock trunk nets are open, see below) | `make signoff`, run R07 |
+| Hold at ss, tt and ff, both modes | no violation | +0.004 ns worst at ff, +0.072 ns at tt, +0.283 ns at ss, the same in shift | `make signoff`, run R07 |
+| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 272 hold buffers, 2,718 um2, 0.31% of 869,066 um2 | scripts/hold_report.tcl, clock_report.tcl, run R07 |
+| Clock insertion | 3.5 ns at most per tree | 3.95 ns largest clk_core insertion at ss (mean 3.17 ns), clk_smp 3.75 ns, hclk 3.49 ns: missed | scripts/hold_report.tcl, clock_report.tcl, run R07 |
+| Clock skew | 0.6 ns within each domain | clk_core 1.14 ns at ss and 0.70 ns at tt, clk_smp 0.76 ns at ss, hclk 0.20 ns: missed | scripts/hold_report.tcl, clock_report.tcl, run R07 |
+| Tree means | the three functional trees within 0.4 ns | 0.375 ns worst of ss, tt and ff | scripts/hold_report.tcl, clock_report.tcl, run R07 |
+| Static IR drop | 2% per rail | 0.29% on VSS and 0.28% on VDD (estimate: the SRAMs at the specified 3 mW each, workload activity, supplies at the met5 pins) | `make signoff`, run R07 |
+| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc | `signoff --early`: sdc passes (CI) |
+| SRAM address and mask pin slew | 0.1 ns | 0.101 ns worst, 2 of 173 pins over: missed | scripts/sram_pin_slew.tcl, run R07 |
+| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.52 by 2140.64 um (1.399 to 1), die 3015.76 by 2162.40 um; 46.2% after global placement | run R07, floorplan check |
+| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | floorplan check |
+| Cells | about 38,000 (estimate), LANES 16 to 48 | 85,601 at LANES = 16, the smallest allowed | run R07 synthesis |
 | Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload |
-| Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame | bench run switch |
+| Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame; 49 after a late header | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Cells | about 38,000 (estimate), LANES 16 to 48 | 85,517 at LANES = 16 (81,729 at the first synthesis) | runs R01, R03 |
-| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.5 by 2140.6 um (0.7146 high to wide), 46.0% at the floorplan, 46.2% placed | run R03, CI |
-| Signal and grid layers | signals met1 to met4, grid met4 and met5 | set in the flow; no signal above met4 | floorplan check |
-| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc | `signoff --early`: sdc passes |
-| SRAM address and mask pin slew | 0.1 ns | 0.091 ns worst of 173 pins at ss | scripts/sram_pin_slew.tcl, run R03 |
-| Hold at ss, tt and ff, both modes | no violation, hold buffers under 8% of cell area | not measured yet (no routed database) | open |
-| Clock trees | skew 0.6 ns within a domain, insertion 3.5 ns, trees within 0.4 ns | first trials at ss: largest insertion 5.59 ns, clk_core skew 0.88 ns, means within 0.16 ns, hold buffers 0.34% | run R04, open |
-| Static IR drop | 2% per rail | 0.50% on VDD and VSS (estimate: placed, vectorless, sources on the whole top layer) | run R03 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 22 of 30, 16 of 20 | `signoff --only mutants` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff --only mutants` at commit 9f33971 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches | `signoff --only coverage` at commit 9f33971 |
+
+Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
+read paths, the SRAM clock advance) are estimates.
 
 ## Status
 
-Closed: the specification and reference model, the full RTL at LANES = 16 with its
-self-checking bench (eleven runs, all passing), constraints for both modes, synthesis with
-scan flops and clock gates, the floorplan, power grid and placement, and the CI flow through
-global placement with the floorplan check and the early sign-off run.
+`make signoff` has run to a verdict once, on the routed and ECO'd database of the frozen
+RTL (run R07): **SIGNOFF FAIL**, 19 checks passed and 10 failed. Setup and hold pass in both
+modes at ss, tt and ff, and so do IR drop, power, crossings, gate-level simulation of both
+netlists, mutants, coverage, placement, the grid, macros, SDC, exceptions and port skew.
+What failed:
+- Eight clock trunk nets were left in pieces by the router under their double-width rule,
+  which it reported clean. They fail routing, LVS, DRC (13 minimum-area faults at the breaks)
+  and parasitics, and the timing figures above miss their wire. The ECO stage now strips
+  the rule from the trunk nets and routes them again, and it will be judged at the next run.
+- One antenna net into an SRAM chip select, 14 SRAM data inputs over the 1.5 ns slew limit
+  at ss on nets loaded by antenna diodes, and one SRAM output 0.8 fF over its load limit.
+- Clock-pin slew of up to 306 ps at tt against 150 ps on 72 flops, on nine leaf nets that
+  stretch along SRAM faces.
+- equiv, rtl and structure failed on configuration: the scan chains the flow inserts were
+  not declared, and the unread AHB inputs and the constant hrdata bit were not listed. Both
+  are now in signoff/atyrau_demod.toml, and a run of those three checks on the same
+  database passes.
 
-Open:
-- The clock trees, routing, fill, GDS and the ECO stage have run on an earlier database
-  (runs R04, R05: no overflow, detailed routing clean after nine iterations, 0.87% and 0.89%
-  static drop estimated on the routed grid), but the full `make signoff` has not yet run to
-  a verdict, so sign-off figures for hold, electrical limits, DRC and LVS do not exist yet.
-- Mutants: 22 of 30 caught over all modules (`signoff/pending`). The survivors are listed
-  there with their reasons.
-- Weaknesses known from reasoning and not yet covered by a test: no bench run cuts a frame
-  inside its PHR and then receives a frame on that channel, and no run has a PHR result that
-  finds the whole frame already in the chip ring.
-- Icarus 13 does not accept the unpacked array parameters in corr_bank.sv and
-  corr_cordic.sv, so scripts/xprop_sim.py simulates the RTL as Yosys elaborates it.
+The project's own checks on the same database: the scan shift simulation passes on all
+eight chains, the four-state simulation passes, hold passes at tt in both modes with hold
+buffers at 0.31% of cell area, and utilization is 45.9% at the floorplan and 47.4% final.
+The clock report misses insertion and skew, and two SRAM mask pins are 1 ps over 0.1 ns.
+Each miss stands in signoff/pending with its figure.
+
+Known weaknesses, found by reasoning or by probes and not fixed:
+- A chip period that ends on the first chip of a two-chip slot makes the SFD correlator skip
+  the next period. If that period holds the SFD, the frame is lost. The reference model does
+  the same, and the specification's "every full aligned period" does not hold there.
+- A sample-clock reset while a channel waits for its header result posts no status, and the
+  late header result leaves the decoder with that channel's frame open until its next
+  header. The specification does not define a status for this case, and no test covers it.
+- Eight mutants survive: two are equivalent at the ports but unproved (an SRAM read enable
+  held on, one write-mask bit of a mask tied high), one changes a reset value that is always
+  overwritten, one delays the decoder by up to one traceback at a block boundary, and four in
+  control logic change only states that no run reaches (a core reset with a channel idle, a
+  FIFO write during a bus reset, a channel returning to search).
+- Icarus 13 refuses the unpacked array parameters in corr_bank.sv and corr_cordic.sv and
+  stops on the struct arrays of frame_ctrl.sv, so scripts/xprop_sim.py simulates the RTL as
+  Yosys elaborates it, in Icarus.
+- The bench takes about 30 s on an idle machine and over 40 s on a loaded one.
 
 CI (`.ci/run`) passed on a clean clone of commit 9df6b41 with an empty HOME, 10 steps of 10,
 in 63 minutes on a loaded machine (about 30 unloaded): 11 of them for the mutants and most
-of the rest for the timing-driven global placement.
+of the rest for the timing-driven global placement. The coverage check has joined the CI
+sign-off step since.
 
 ## Using it
 
