@@ -94,3 +94,11 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_decoded_kbps"
 min = 500.0
+
+# OUTLINE
+# Fixed at RTL freeze: 46% starting utilization at 1.4 wide to 1 high gives a
+# die of 3015.76 by 2162.40 um (core 2995.52 by 2140.64 um).
+[[goal]]
+figure = "die_area_um2"
+min = 6515000.0
+max = 6528000.0
