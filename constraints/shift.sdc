@@ -18,6 +18,35 @@ set sram_clock_pins [get_pins -of_objects $sram_cells -filter "name =~ clk*"]
 set_clock_uncertainty -setup 1.2 $sram_clock_pins
 set_clock_uncertainty -hold 0.20 $sram_clock_pins
 
+# As in func, the registers that take the SRAM read data, directly or through
+# logic, share the macro pins' hold margin.
+set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"]
+set sram_capture_clock_pins {}
+set visited {}
+set frontier $sram_outputs
+for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+  set next {}
+  foreach pin $frontier {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {[dict exists $visited $name]} continue
+      dict set visited $name 1
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+      if {$clock_pin ne ""} {
+        lappend sram_capture_clock_pins {*}$clock_pin
+      } elseif {![string match *sky130_sram* [get_property $cell ref_name]]} {
+        lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  set frontier $next
+}
+set_clock_uncertainty -setup 1.2 $sram_capture_clock_pins
+set_clock_uncertainty -hold 0.20 $sram_capture_clock_pins
+
 # ELECTRICAL
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_core clk_smp hclk scan_clk}]
