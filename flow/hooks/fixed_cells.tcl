@@ -131,4 +131,140 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
-puts "Fixed cells: [llength $muxes] clock root muxes, $count SRAM pin buffers"
+# SRAM FACE CELLS
+# Left to the placer, the registers and gates on the SRAM data pins joined the
+# logic in the middle of the central band, and the long nets to the faces
+# broke the pin slew and capacitance limits once the router's antenna diodes
+# loaded them. The cell that drives each other input pin, the first register
+# on each output pin and the register behind each pin buffer are fixed in the
+# rows just outside the pin's face, nearest the pin.
+proc pin_face_of {macro pin_x pin_y} {
+  set distance [dict create \
+    W [expr {$pin_x - [$macro xMin]}] E [expr {[$macro xMax] - $pin_x}] \
+    S [expr {$pin_y - [$macro yMin]}] N [expr {[$macro yMax] - $pin_y}]]
+  return [lindex [lsort -integer -stride 2 -index 1 $distance] 0]
+}
+
+# Fix an instance at the free site nearest to (x, y) in the rows outside a
+# face, searching outwards row by row.
+proc place_at_face {inst macro face x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set halo [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+  set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+  switch $face {
+    N { set first [expr {[$macro yMax] + $halo}]; set step $row_height }
+    S { set first [expr {[$macro yMin] - $halo - $row_height}]; set step [expr {-$row_height}] }
+    default { set first $y; set step 0 }
+  }
+  for {set ring 0} {$ring < 24} {incr ring} {
+    if {$step != 0} {
+      set rows [list [expr {$first + $ring * $step}]]
+    } else {
+      set rows [list [expr {$first + (($ring + 1) / 2) * $row_height * ($ring % 2 ? 1 : -1)}]]
+    }
+    foreach row_target $rows {
+      set row_y [expr {[$core yMin] + int(ceil(($row_target - [$core yMin]) / double($row_height))) * $row_height}]
+      if {$face eq "S"} {
+        set row_y [expr {[$core yMin] + (($row_target - [$core yMin]) / $row_height) * $row_height}]
+      }
+      if {![info exists ::row_segments($row_y)]} continue
+      if {$face eq "W"} {
+        set target [expr {[$macro xMin] - $halo - $width}]
+      } elseif {$face eq "E"} {
+        set target [expr {[$macro xMax] + $halo}]
+      } else {
+        set target [expr {$x - $width / 2}]
+      }
+      set best ""
+      foreach segment $::row_segments($row_y) {
+        lassign $segment x0 x1 row
+        if {$face in {W E}} {
+          set candidates [expr {$face eq "W" ? [list $target -1] : [list $target 1]}]
+        } else {
+          set candidates [list $target 1 $target -1]
+        }
+        foreach {start direction} $candidates {
+          set spot [expr {$x0 + max(0, min($start - $x0, $x1 - $x0 - $width)) / $site * $site}]
+          while {$spot >= $x0 && $spot + $width <= $x1 && abs($spot - $target) <= $reach} {
+            set free 1
+            foreach span $::row_used($row_y) {
+              if {[lindex $span 0] < $spot + $width && [lindex $span 1] > $spot} {
+                set free 0
+                break
+              }
+            }
+            if {$free} {
+              if {$best eq "" || abs($spot - $target) < abs([lindex $best 0] - $target)} {
+                set best [list $spot $row]
+              }
+              break
+            }
+            incr spot [expr {$direction * $site}]
+          }
+        }
+      }
+      if {$best ne ""} {
+        lassign $best spot row
+        $inst setOrient [$row getOrient]
+        $inst setLocation $spot $row_y
+        $inst setPlacementStatus FIRM
+        lappend ::row_used($row_y) [list $spot [expr {$spot + $width}]]
+        return 1
+      }
+    }
+  }
+  utl::error FLW 915 "No free site for [$inst getName] at the [string map {N north S south E east W west} $face] face of the SRAM"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+set face_cells 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+  set macro [$inst getBBox]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  foreach entry [lsort -integer -index 1 $pins] {
+    lassign $entry iterm pin_x pin_y
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match clk* $name]} continue
+    set face [pin_face_of $macro $pin_x $pin_y]
+    set cells {}
+    if {[$iterm isInputSignal]} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [string match *__conb_* [[$driver getMaster] getName]]} continue
+      if {[$driver isFixed]} {
+        # behind a pin buffer
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set driver [net_driver [$input getNet]]
+        if {$driver eq "NULL" || [$driver isFixed] || [string match *__conb_* [[$driver getMaster] getName]]} continue
+      }
+      lappend cells $driver
+    } else {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
+        if {![[$load getInst] isFixed]} { lappend cells [$load getInst]; break }
+      }
+    }
+    foreach cell $cells {
+      place_at_face $cell $macro $face $pin_x $pin_y
+      incr face_cells
+    }
+  }
+}
+
+puts "Fixed cells: [llength $muxes] clock root muxes, $count SRAM pin buffers, $face_cells SRAM face cells"
