@@ -190,11 +190,10 @@ link quality is the SFD correlation, 32 times the mean on-rail chip amplitude in
 despreader's units (about 2,500 for a sample amplitude of 80 LSB). The carrier frequency is
 the channel's carrier loop frequency that derotated the frame's last PHR chip, in units of
 2^-18 turn per chip (3.81 Hz at 1 Mchip/s, a sender above the nominal carrier reads
-positive). Both fields read 0 for a frame aborted by rst_core_n or hresetn and for a frame
-aborted before its last PHR chip. Their values for a given sample stream are those of the
-reference model (model/receiver.py), bit for bit. Software that needs both registers of one
-frame reads CH_STATUS, CH_QUALITY and CH_STATUS again, and repeats when the two status reads
-differ.
+positive). Both fields read 0 for a frame aborted by rst_core_n or hresetn. Their values for
+a given sample stream are those of the reference model (model/receiver.py), bit for bit.
+Software that needs both registers of one frame reads CH_STATUS, CH_QUALITY and CH_STATUS
+again, and repeats when the two status reads differ.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +211,33 @@ differ.
    * - 5
      - ABORTED by a reset
 
+A reset of the sample side alone (rst_smp_n) ends every frame that is still on the air. A
+frame ends with one status at most, and every field of CH_STATUS and CH_QUALITY then comes
+from that frame. What a frame reports depends on how far it had come when the core saw the
+sample side in reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Frame at the reset
+     - CH_STATUS and CH_QUALITY
+     - MAC port
+   * - before its SFD, or inside its PHR (last PHR chip not yet received)
+     - no status, both registers keep the previous frame's values
+     - nothing
+   * - after its last PHR chip, waiting for its rate mode (at most 57 chip periods)
+     - ABORTED with the rate mode and length of its header and a switch depth of 0, or
+       PHR_ERROR when the header fails. CH_QUALITY holds the frame's own values. The status
+       is posted at most 57 chip periods after the last PHR chip
+     - nothing
+   * - in its payload
+     - ABORTED with its own rate mode, length, switch depth and CH_QUALITY
+     - the bytes already delivered, if any, then a close transfer
+   * - last chip already received
+     - completes normally
+     - the whole frame
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -228,5 +254,7 @@ Where requests meet
      - ignored, OKAY
    * - CTRL clears a channel's bit during a frame
      - the frame completes, no new search starts
+   * - rst_smp_n ends a frame in the cycles around its header result
+     - one status, ABORTED (PHR_ERROR when the header fails), whichever comes first
    * - Two channels hold data for the MAC
      - round-robin, one byte each in turn

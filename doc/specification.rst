@@ -489,8 +489,25 @@ L octets (FCS included, so a good frame leaves zero), and the bytes go to the ou
 with the first and last marked. The tail bits are dropped. At the frame end the result
 (GOOD or FCS_ERROR), rate mode, length, switch depth and the frame's two link-quality
 figures go to the channel's status. A frame that frame control ends early (a full chip ring
-or a reset of the sample side) is closed at once with ABORTED, and the bits that the decoder
-still delivers for it are dropped.
+or a reset of the sample side) after its header result has been taken is closed at once with
+ABORTED, and the bits that the decoder still delivers for it are dropped.
+
+A header result is taken only for the channel's current frame. Each channel has a flag that
+is set when frame control starts a frame at its SFD and cleared when frame control aborts
+it. With the flag set, the result goes to frame control and either opens the frame or ends
+it with PHR_ERROR. A frame that is aborted after its last PHR chip and before its header
+result has nothing open to close, so its status is given by the late result, which then
+finds the flag cleared. That result is not passed to frame control and leaves the channel
+closed. It posts ABORTED when the header passes and PHR_ERROR when it fails, with the rate
+mode and length from the header, a switch depth of 0 and the frame's own link-quality
+figures. The late result always comes before the channel can start another frame, because
+the header decode latency (at most 57 chip periods) is shorter than a search pass, a refine
+period and an SFD period together. A frame aborted inside its PHR never gets a header
+result, so it ends without a status.
+
+An abort and a header result of the same channel in one cycle are taken as the abort first.
+A frame aborted close to its header result therefore ends with the same status whichever of
+the two reaches frame_decode first, and every status takes all its fields from one frame.
 
 Output rings
 ~~~~~~~~~~~~
@@ -737,9 +754,9 @@ Special cases
   channel still waiting, is dropped whole and reports OVERFLOW. Other channels are not
   affected.
 - Full chip ring. A chip that meets a full chip ring (256 chips held) ends the frame with an
-  abort and an unlock, and its status reads ABORTED. This happens only if the PHR result is
-  later than 256 chip periods, which the derivation below rules out. A PHR result that comes
-  after such an abort is ignored.
+  abort and an unlock. This happens only while the frame waits for a PHR result that is
+  later than 256 chip periods, which the derivation below rules out. The late result then
+  posts the status, ABORTED or PHR_ERROR, as described under `Frame decode`_.
 - Channel disabled. A channel whose CTRL bit is 0 starts no pass. A frame in progress
   completes.
 
@@ -789,11 +806,11 @@ interrupt. No port accepts a transfer while the logic behind it is in reset:
      - Outcome
    * - rst_smp_n
      - Sample capture stops and restarts, and the core side takes no sample while capture
-       is in reset. Every frame still on the air is aborted: its channel returns to search,
-       an open MAC frame is closed with a close transfer, and the status reads ABORTED. A
-       frame cut inside its PHR has no PHR result yet and ends without a status. Frames
-       whose last chip has already arrived complete. The rings, the MAC port and the
-       registers are not reset.
+       is in reset. Every frame still on the air is aborted: its channel returns to search
+       and an open MAC frame is closed with a close transfer. A frame cut inside its PHR
+       ends without a status, and a later frame reads ABORTED (PHR_ERROR when its header
+       fails), as the interface description lists. Frames whose last chip has already
+       arrived complete. The rings, the MAC port and the registers are not reset.
    * - rst_core_n
      - Every frame in flight is aborted and the bytes still in the rings are lost. While
        the core is in reset the hclk side holds its read pointers at 0 and abandons a read
