@@ -95,7 +95,7 @@
       "+test=reset_smp",
       "+test=reset_bus",
       "+test=search",
-      "+test=phr_cut"
+      "+test=phr_wait"
     ]
   },
   "spec": "doc/specification.rst",

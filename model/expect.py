@@ -99,6 +99,15 @@ def _cut_in_phr(frame, event):
             and event.sample + _lines(RESTART_CHIPS) < frame.psdu_start)
 
 
+def _in_header_wait(frame, event):
+    # The sample reset comes after the last PHR chip and before the first PSDU block is whole, so no
+    # byte reaches the MAC, and result, rate mode and length do not depend on whether the header result
+    # came first
+    return (event.kind == "reset_smp"
+            and frame.psdu_start + _lines(RESTART_CHIPS) <= event.sample
+            and event.sample + _lines(RESTART_CHIPS) < frame.first_block)
+
+
 def reported(frame, events):
     """Whether the frame ends with a status at all."""
     if _dropped_by_ctrl(frame, events):
@@ -113,6 +122,10 @@ def _aborted_by_reset(frame, event):
     if event.kind == "reset_smp":
         if event.sample >= frame.end + _lines(RESTART_CHIPS):
             return False
+        if not frame.hcs_ok and frame.psdu_start + _lines(RESTART_CHIPS) <= event.sample:
+            return False
+        if frame.hcs_ok and _in_header_wait(frame, event):
+            return True
         if frame.hcs_ok and frame.first_block + _lines(FIRST_BYTES_CHIPS) <= event.sample:
             if event.sample + _lines(RESTART_CHIPS) < frame.end:
                 return True
@@ -172,6 +185,8 @@ def expected_records(frames, events):
         for event in events:
             if event.kind.startswith("reset") and _aborted_by_reset(frame, event):
                 record.bytes_exact, record.result, record.nbytes = 0, ABORTED, length
+                if _in_header_wait(frame, event):
+                    record.bytes_exact, record.nbytes = 1, 0
         records.append(record)
     return records
 

@@ -179,6 +179,7 @@ module atyrau_demod_tb;
   bit record_received [RECORD_MAX];
   int record_frame    [RECORD_MAX];   // MAC frame index, or -1
   int record_depth    [RECORD_MAX];
+  bit record_early    [RECORD_MAX];   // status due before the second sample reset (phr_wait)
   logic [31:0] record_quality [RECORD_MAX];   // [31] check, [29:16] frequency, [13:0] link
 
   // STATUS EVENTS
@@ -290,6 +291,10 @@ module atyrau_demod_tb;
     if (!finished) begin
       for (int c = 0; c < 8; c++)
         $display("channel %0d: %0d status events, %0d MAC frame open", c, status_seen[c], mac_check.open_frame[c] >= 0);
+
+      // Score what did arrive, so that the log names the missing and the wrong statuses
+      match_statuses();
+      check_mixed_statuses();
       fail("watchdog: expected frames or statuses did not arrive");
     end
   end
@@ -354,6 +359,7 @@ module atyrau_demod_tb;
       record_received[r] = 0;
       record_frame[r] = -1;
       record_depth[r] = 0;
+      record_early[r] = 0;
       position += 3 + record_length[r];
       if (position > expect_words)
         fail($sformatf("expect.hex ends inside the PSDU of record %0d", r));
@@ -672,12 +678,25 @@ module atyrau_demod_tb;
     return result == RESULT_GOOD || result == RESULT_FCS_ERROR || result == RESULT_OVERFLOW;
   endfunction
 
+  // A frame aborted by the sample reset keeps its own rate mode and length, while the core and bus
+  // resets report them as 0.
+  function automatic bit aborted_has_fields();
+    return test_name inside {"reset_smp", "phr_wait"};
+  endfunction
+
   function automatic bit status_matches(input int r, input logic [31:0] value);
     if (int'(value[30:28]) != record_result[r])
       return 0;
-    if (result_has_fields(record_result[r]))
+    if (result_has_fields(record_result[r]) || (record_result[r] == RESULT_ABORTED && aborted_has_fields()))
       return int'(value[27:26]) == record_rate[r] && int'(value[10:0]) == record_length[r];
     return 1;
+  endfunction
+
+  // Statuses logged before the second sample reset of phr_wait, which alone can match an early record
+  int early_statuses = 0;
+
+  function automatic int status_end(input int r);
+    return record_early[r] ? early_statuses : status_count;
   endfunction
 
   function automatic string describe_record(input int r);
@@ -707,7 +726,7 @@ module atyrau_demod_tb;
         while (s < status_count && status_channel[s] != c)
           s++;
         found = -1;
-        for (int k = s; k < status_count && found < 0; k++)
+        for (int k = s; k < status_end(r) && found < 0; k++)
           if (status_channel[k] == c && status_matches(r, status_value[k]))
             found = k;
         if (found >= 0 && (found == s || !record_optional[r])) begin
@@ -724,8 +743,9 @@ module atyrau_demod_tb;
                                record_quality[r][13:0], $signed(record_quality[r][29:16])));
           s++;
         end else if (!record_optional[r]) begin
-          if (s >= status_count)
-            mismatch($sformatf("%s: no status arrived", describe_record(r)));
+          if (s >= status_end(r))
+            mismatch($sformatf("%s: no status arrived%s", describe_record(r),
+                               record_early[r] ? " before the second sample reset" : ""));
           else
             mismatch($sformatf("%s: status reads %s", describe_record(r), describe_status(status_value[s])));
         end
@@ -734,6 +754,40 @@ module atyrau_demod_tb;
         if (status_channel[s] == c)
           mismatch($sformatf("channel %0d reported a status %s that no expected frame accounts for", c,
                              describe_status(status_value[s])));
+    end
+  endtask
+
+  // A status whose rate mode and length match one frame of its channel and whose CH_QUALITY matches
+  // another, with no frame matching both, mixes two frames.
+  task automatic check_mixed_statuses();
+    for (int s = 0; s < status_count; s++) begin
+      int result;
+      int by_fields;
+      int by_quality;
+      bit whole;
+      result = int'(status_value[s][30:28]);
+      if (!result_has_fields(result) && !(result == RESULT_ABORTED && aborted_has_fields()))
+        continue;
+      by_fields = -1;
+      by_quality = -1;
+      whole = 0;
+      for (int r = 0; r < record_count; r++) begin
+        bit fields;
+        bit quality;
+        if (record_channel[r] != status_channel[s])
+          continue;
+        fields = status_matches(r, status_value[s]);
+        quality = record_quality[r][31] && quality_value[s][29:0] == record_quality[r][29:0];
+        whole |= fields && quality;
+        if (fields && by_fields < 0)
+          by_fields = r;
+        if (quality && by_quality < 0)
+          by_quality = r;
+      end
+      if (!whole && by_fields >= 0 && by_quality >= 0)
+        mismatch($sformatf("channel %0d status %s mixes two frames: rate and length of %s, CH_QUALITY of %s",
+                           status_channel[s], describe_status(status_value[s]), describe_record(by_fields),
+                           describe_record(by_quality)));
     end
   endtask
 
@@ -915,6 +969,7 @@ module atyrau_demod_tb;
       if (mac_check.open_frame[c] >= 0)
         fail($sformatf("MAC frame on channel %0d left open", c));
     match_statuses();
+    check_mixed_statuses();
     match_frames();
     check_depths();
     if (mismatch_count > 0)
@@ -1326,6 +1381,47 @@ module atyrau_demod_tb;
     end
   endtask
 
+  // TWO SAMPLE RESETS
+  // The meta file gives both resets, then per channel how many of its records must have their status
+  // before the second reset is asserted.
+  task automatic phr_wait_scenario();
+    int seen [8];
+    need_meta(13);
+    for (int c = 0; c < 8; c++)
+      seen[c] = 0;
+    for (int r = 0; r < record_count; r++) begin
+      record_early[r] = seen[record_channel[r]] < int'(meta_memory[5 + record_channel[r]]);
+      seen[record_channel[r]]++;
+    end
+    first_access(8'hFF);
+
+    for (int k = 0; k < 2; k++) begin
+      int start;
+      int release_index;
+      start = int'(meta_memory[1 + 2 * k]);
+      release_index = start + int'(meta_memory[2 + 2 * k]);
+      serve_until(start);
+      if (k == 1)
+        early_statuses = status_count;
+      $display("rst_smp_n asserted at sample %0d with %0d statuses logged", sample_index, status_count);
+      rst_smp_n = 0;
+      repeat (4)
+        idle_cycle();
+      expect_register(REG_ID, ID_VALUE, "ID read during the reset");
+      serve_until(release_index);
+
+      // Release with an access in the first cycle after
+      rst_smp_n = 1;
+      queue_write(REG_CTRL, 32'hFF);
+      queue_read(REG_CTRL);
+      queue_read(REG_ID);
+      run_transfers();
+      expect_transfer(0, 0, '0, 0, "write in the first cycle after the reset");
+      expect_transfer(1, 0, 32'hFF, 1, "CTRL read after the reset");
+      expect_transfer(2, 0, ID_VALUE, 1, "ID read after the reset");
+    end
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -1335,7 +1431,7 @@ module atyrau_demod_tb;
       last_status[c] = '0;
     end
     if (!(test_name inside {"workload", "rates", "switch", "ppm", "errors", "overflow", "ahb", "reset_core", "reset_smp",
-                            "reset_bus", "search", "phr_cut"}))
+                            "reset_bus", "search", "phr_wait"}))
       fail({"unknown test ", test_name});
     load_vectors();
     if (test_name == "overflow")
@@ -1362,8 +1458,10 @@ module atyrau_demod_tb;
 
     if (test_name == "ahb") begin
       ahb_scenario();
-    end else if (test_name inside {"reset_core", "reset_smp", "reset_bus", "phr_cut"}) begin
+    end else if (test_name inside {"reset_core", "reset_smp", "reset_bus"}) begin
       reset_scenario();
+    end else if (test_name == "phr_wait") begin
+      phr_wait_scenario();
     end else begin
       first_access(8'hFF);
     end

@@ -25,7 +25,9 @@ model rather than from the PSDU that was sent.
 A cut frame's signal ends inside its PHR. Without a reset the channel decodes
 the rest of the PHR from noise, and the receiver model must agree that the PHR
 check then fails. A frame that the sample reset cuts inside its PHR has no PHR
-result, no status and no record.
+result, no status and no record. A frame that it cuts after its last PHR chip
+and before its first PSDU block is whole sends no byte and ends ABORTED with
+its own rate mode, length and link quality, or PHR_ERROR when its header fails.
 
 expect.hex starts with the number of records. Each record is a header word, an
 nbytes word, a quality word and then the L PSDU bytes, one per word:
@@ -68,10 +70,9 @@ ahb
     The sample index of the CTRL write, then the value written (0x3F). Channel 6
     has a frame in progress at the write and completes it. Channel 7's frame
     starts later, is not received and has no record.
-reset_core, reset_smp, reset_bus, phr_cut
+reset_core, reset_smp, reset_bus
     The sample index at which the testbench asserts the run's reset, then the
-    number of clk_smp cycles it stays asserted. reset_smp and phr_cut assert
-    rst_smp_n.
+    number of clk_smp cycles it stays asserted. reset_smp asserts rst_smp_n.
     In reset_smp, channels 0, 2, 3, 4, 5 and 7 are in mid-payload at the reset
     and end ABORTED, channel 1 is inside its PHR and ends without a status, and
     the frame of channel 6 has left the air and completes. Two more words follow:
@@ -79,8 +80,16 @@ reset_core, reset_smp, reset_bus, phr_cut
     6 decodes a full PSDU block and seven PHRs wait, and the largest switch depth
     that the header decode latency allows for that load. That channel carries the
     shortest frame, 60 chips at RM3.
-    In phr_cut, channel 3 receives a frame whose PHR fails, then a frame that
-    the reset cuts inside its PHR.
+phr_wait
+    The sample index and length of the first sample reset, the same for the
+    second, then one word per channel: how many of its records must have their
+    status before the second reset is asserted. The first reset comes while
+    channels 0 to 3 wait for header results queued behind a PSDU block of
+    channel 6 (channel 3's header fails). Channel 2 then receives a whole frame,
+    and channel 4 a frame whose header fails. The second reset comes while
+    channel 0 waits for its next header result, again behind a block of channel
+    6, and while channels 1 and 4 are inside their next PHRs, so those two
+    frames have no record.
 search
     One word per channel: the number of preamble periods of its frame. A frame
     whose preamble is shorter than ceil(96/LANES) + 2 periods may be missed, and
@@ -362,18 +371,46 @@ def reset_bus():
     return _reset_mid_frame("reset_bus", 20, "reset_bus")
 
 
-def phr_cut():
-    run = Run("phr_cut", 23)
-    failed = run.add(3, 3, 3, 30, periods=9, corrupt_hcs=True)
+def phr_wait():
+    run = Run("phr_wait", 24, ppm_spread=0.0)
+    load_chips = len(phy.frame_chips(bytes(31), 3)[0])
+    wait_chips = 18
 
-    # The sample reset stops the next frame of channel 3 in PHR bit 10, after a frame whose PHR
-    # failed, so the cut frame must end without a status
-    cut = run.add(3, 3, 8, failed.end_us() + 20, periods=9, cut=12 * 32)
-    reset = cut.line(cut.markers["phr"] + 10 * 32 + 5)
-    reset -= reset % 8
-    run.events.append(expect.Event("reset_smp", reset, RESET_CYCLES))
-    run.min_lines = reset + 8 * 200
-    run.meta = [reset, RESET_CYCLES]
+    # Channel 6 ends its frame with one PSDU block of 508 values, and the PHRs of channels 0 to 3
+    # end two chips after that block is ready, so their header results wait for its decoding
+    load = run.add(6, 3, 31, 40, fraction=0.5)
+    ready = load.time(load.markers["end"]) + 2
+    lengths = {0: 20, 1: 24, 2: 28, 3: 16}
+    first = {c: run.add(c, 3, lengths[c], ready + 2 - (16 + 1 + 60) * 32, fraction=0.2 + 0.05 * c,
+                        corrupt_hcs=(c == 3)) for c in lengths}
+    first_reset = max(p.frame.psdu_start for p in first.values()) + expect.LINES_PER_CHIP * wait_chips
+    first_reset -= first_reset % 8
+    run.events.append(expect.Event("reset_smp", first_reset, RESET_CYCLES))
+
+    # Between the resets, a whole frame on channel 2 and a frame on channel 4 whose header fails
+    whole = run.add(2, 3, 10, first[2].end_us() + 30)
+    failed = run.add(4, 3, 3, first_reset / 16 + 35, corrupt_hcs=True)
+
+    # The second load closes its block two chips before channel 0's next PHR ends
+    second_load = run.add(6, 3, 31, whole.end_us() + expect.SETTLE_CHIPS + 50 - load_chips)
+    assert second_load.start_us > load.end_us() + 30
+    ready = second_load.time(second_load.markers["end"]) + 2
+    waiting = run.add(0, 3, 12, ready + 2 - (16 + 1 + 60) * 32, fraction=0.2)
+    assert waiting.start_us > first[0].end_us() + 30
+    second_reset = waiting.frame.psdu_start + expect.LINES_PER_CHIP * wait_chips
+    second_reset -= second_reset % 8
+    run.events.append(expect.Event("reset_smp", second_reset, RESET_CYCLES))
+
+    # Channels 1 and 4 are in PHR bits 30 and 10 at the second reset, and their signals end just after it.
+    # Channel 4's frame follows a failed header, which must leave nothing open for the cut frame to close.
+    run.add(1, 3, 24, second_reset / 16 - (16 + 1 + 30) * 32 - 11, fraction=0.3, cut=31 * 32 + 20)
+    cut = run.add(4, 3, 8, second_reset / 16 - (16 + 1 + 10) * 32 - 11, fraction=0.6, cut=11 * 32 + 20)
+    assert cut.start_us > failed.end_us() + 30
+
+    settled = expect.LINES_PER_CHIP * expect.SETTLE_CHIPS
+    before = [sum(1 for p in run.on(c) if expect.reported(p.frame, run.events) and p.frame.end + settled < second_reset)
+              for c in range(CHANNELS)]
+    run.meta = [first_reset, RESET_CYCLES, second_reset, RESET_CYCLES] + before
     return run
 
 
@@ -385,7 +422,7 @@ def search():
     return run
 
 
-RUNS = [workload, rates, switch, ppm, errors, overflow, ahb, reset_core, reset_smp, reset_bus, search, phr_cut]
+RUNS = [workload, rates, switch, ppm, errors, overflow, ahb, reset_core, reset_smp, reset_bus, search, phr_wait]
 
 
 # RENDERING
