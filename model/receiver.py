@@ -21,6 +21,8 @@ SAMPLE_RESET_DELAY = 3
 # decoder latency is not modelled, so results that depend on it are found by running twice.
 PHR_DELAY_CHIPS = 40
 
+RESULT_ABORTED = 5
+
 
 @dataclass
 class FrameReport:
@@ -88,8 +90,7 @@ class Receiver:
                 self.frames.append(frame)
                 self.open[channel] = frame
             elif kind == "abort":
-                self.open[channel] = None
-                self.waiting[channel] = False
+                self._abort(channel)
             elif kind == "soft":
                 _, number, values, part, last = event
                 frame = self.open[number]
@@ -108,16 +109,31 @@ class Receiver:
                     if last:
                         self._decode_psdu(frame)
 
-    def _decode_phr(self, channel):
-        frame = self.open[channel]
+    def _check_phr(self, frame):
         groups = viterbi.decode_part(viterbi.receive_part(frame.phr_soft))
         ok, rate, length = viterbi.frame_phr(groups)
         frame.phr_ok, frame.rate, frame.length = bool(ok), int(rate), int(length)
         if not ok:
             frame.result = viterbi.RESULT_PHR_ERROR
+
+    def _decode_phr(self, channel):
+        frame = self.open[channel]
+        self._check_phr(frame)
         self.waiting[channel] = False
-        events = self.acquisition.phr(channel, bool(ok), int(rate), int(length))
+        events = self.acquisition.phr(channel, frame.phr_ok, frame.rate, frame.length)
         self._apply(channel, events, None, 0)
+
+    # A frame aborted while it waits for its header result still gets that result, which posts
+    # its status and goes no further. A frame aborted inside its PHR has no result and no status.
+    def _abort(self, channel):
+        frame = self.open[channel]
+        if frame is not None and frame.quality:
+            if self.waiting[channel]:
+                self._check_phr(frame)
+            if frame.phr_ok:
+                frame.result = RESULT_ABORTED
+        self.open[channel] = None
+        self.waiting[channel] = False
 
     def _decode_psdu(self, frame):
         groups = viterbi.decode_part(viterbi.receive_part(frame.psdu_soft))

@@ -610,6 +610,8 @@ module atyrau_demod #(
     .quality_channel     (quality_channel),
     .quality_link        (quality_link),
     .quality_frequency   (quality_frequency),
+    .frame_start_valid   (frame_start_valid),
+    .frame_start_channel (frame_start_channel),
     .frame_abort_valid   (frame_abort_valid),
     .frame_abort_channel (frame_abort_channel),
     .phr_valid           (phr_valid),

@@ -608,7 +608,9 @@ module frame_ctrl #(
       end
 
       // PHR result
-      if (phr_take && state[phr_held_channel] == WAIT) begin
+      // A result in the first cycle that sees the sample side in reset is dropped, so the
+      // abort below ends the frame from WAIT and frame decode reports no switch depth.
+      if (phr_take && state[phr_held_channel] == WAIT && !smp_in_reset) begin
         if (phr_held_ok) begin
           state[phr_held_channel] <= PAYLOAD;
           rate[phr_held_channel] <= phr_held_rate;

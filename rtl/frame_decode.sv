@@ -22,7 +22,9 @@ module frame_decode (
   input  logic [13:0] quality_link,
   input  logic [13:0] quality_frequency,
 
-  // FRAMES ENDED EARLY BY FRAME CONTROL
+  // FRAME START AND EARLY END FROM FRAME CONTROL
+  input  logic        frame_start_valid,
+  input  logic [2:0]  frame_start_channel,
   input  logic        frame_abort_valid,
   input  logic [2:0]  frame_abort_channel,
 
@@ -128,6 +130,9 @@ module frame_decode (
   logic [7:0]  byte_final;        // the next byte is the last
   logic [7:0]  byte_first;
   logic        phr_done;
+  logic        phr_current;
+  logic        phr_take;
+  logic        phr_late;
   logic        psdu_byte;
   logic        psdu_final;
   logic [15:0] fcs_next;
@@ -148,9 +153,31 @@ module frame_decode (
   end
 
   assign phr_done = dec_valid && !dec_part && dec_last;
+  assign phr_take = phr_done && phr_current;
+  assign phr_late = phr_done && !phr_current;
   assign psdu_byte = dec_valid && dec_part && frame_open[dec_channel];
   assign psdu_final = byte_final[dec_channel];
   assign fcs_next = crc16_byte(fcs[dec_channel], dec_bits);
+
+  // CURRENT FRAME
+  // A channel's frame is current from its SFD until frame control aborts it. A header result
+  // that finds its frame no longer current belongs to a frame aborted while it waited for that
+  // result. It is kept from frame control and the byte count, and only posts the frame's status,
+  // ABORTED or PHR_ERROR. An abort in the same cycle counts first.
+  logic [7:0] current;
+
+  assign phr_current = current[dec_channel] && !(frame_abort_valid && frame_abort_channel == dec_channel);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current <= 8'd0;
+    end else begin
+      if (frame_abort_valid)
+        current[frame_abort_channel] <= 1'b0;
+      if (frame_start_valid)
+        current[frame_start_channel] <= 1'b1;
+    end
+  end
 
   // EARLY END
   // An aborted frame is closed at once by setting its byte count to its length, so bytes
@@ -186,7 +213,7 @@ module frame_decode (
     end else begin
       for (int channel = 0; channel < 8; channel++) begin
         if (dec_channel == 3'(channel)) begin
-          if (phr_done) begin
+          if (phr_take) begin
             length[channel] <= head_ok ? head_length : 11'd0;
             byte_count[channel] <= 11'd0;
           end else if (psdu_byte) begin
@@ -200,13 +227,13 @@ module frame_decode (
   end
 
   always_ff @(posedge clk) begin
-    if (phr_done) begin
+    if (phr_take) begin
       rate[dec_channel] <= phr_head[1:0];
       fcs[dec_channel] <= 16'd0;
     end else if (psdu_byte) begin
       fcs[dec_channel] <= fcs_next;
     end
-    if (phr_done)
+    if (phr_take)
       depth[dec_channel] <= 8'd0;
     if (depth_valid)
       depth[depth_channel] <= depth_value;
@@ -224,9 +251,9 @@ module frame_decode (
       end_valid <= 1'b0;
       psdu_end_valid <= 1'b0;
     end else begin
-      phr_valid <= phr_done;
+      phr_valid <= phr_take;
       wr_valid <= psdu_byte;
-      end_valid <= (phr_done && !head_ok) || (psdu_byte && psdu_final) || abort_emit;
+      end_valid <= (phr_done && (!head_ok || phr_late)) || (psdu_byte && psdu_final) || abort_emit;
       psdu_end_valid <= psdu_byte && psdu_final;
     end
   end
@@ -247,7 +274,7 @@ module frame_decode (
     end
     if (phr_done) begin
       end_channel <= dec_channel;
-      end_result <= RESULT_PHR_ERROR;
+      end_result <= head_ok ? RESULT_ABORTED : RESULT_PHR_ERROR;
       end_rate <= phr_head[1:0];
       end_length <= head_length;
       end_depth <= 8'd0;

@@ -516,6 +516,9 @@ def quality_words(run, samples, records):
         reports = [f.get(id(p)) for f in found]
         if p.weak:
             _take_outcome(run, p, record, reports)
+        if record.result in (expect.PHR_ERROR, expect.ABORTED):
+            assert all(r is not None and r.result == record.result for r in reports), \
+                f"{run.name}: the receiver model ends the frame on channel {p.channel} with another result"
         if p.cut is not None:
             assert all(r is not None and not r.phr_ok for r in reports), \
                 f"{run.name}: the cut frame on channel {p.channel} passes its PHR check"

@@ -76,7 +76,9 @@ module decode_tb;
 
   deinterleaver u_deinterleaver (.frame_start_valid(1'b0), .frame_start_channel(3'd0), .*);
   viterbi u_viterbi (.*);
-  frame_decode u_frame_decode (.frame_abort_valid(1'b0), .frame_abort_channel(3'd0), .quality_valid(1'b0),
+  // Every PHR value marks its frame as started, as frame control does at the SFD
+  frame_decode u_frame_decode (.frame_start_valid(soft_valid && !soft_part), .frame_start_channel(soft_channel),
+                               .frame_abort_valid(1'b0), .frame_abort_channel(3'd0), .quality_valid(1'b0),
                                .quality_channel(3'd0), .quality_link(14'd0), .quality_frequency(14'd0), .*);
 
   sram_512x32 u_di0 (.clk(clk), .scan_mode(1'b0), .wr_en(di0_wr_en), .wr_addr(di0_wr_addr), .wr_mask(di0_wr_mask),
