@@ -128,7 +128,31 @@ plan added cases C1 to C3.
 Changes since the review
 ------------------------
 
-Two changes to the architecture came after the review and have not been reviewed yet: the
-per-frame link-quality report (CH_QUALITY, the SFD correlation and the carrier frequency at
-the last PHR chip) and the choice of 16 correlator lanes after the first synthesis. Both
-are to go through the same review before the RTL is frozen.
+Two changes to the architecture came after the review: the per-frame link-quality report
+(CH_QUALITY, the SFD correlation and the carrier frequency at the last PHR chip) and the
+choice of 16 correlator lanes after the first synthesis. They were read in the same way,
+against the specification and the RTL of the frame, correlator, FIFO and bus units, and the
+cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F2
+     - rst_smp_n while a channel waits for its header result aborts a frame that frame
+       decode has not opened yet, so the abort is lost and the late result opens the frame
+       with no status. A second rst_smp_n before the next frame's header result then posts
+       ABORTED with the rate and length of the first frame and the CH_QUALITY of the
+       second, and a frame cut inside its PHR posts the first frame's ABORTED.
+     - minor
+     - Frame decode takes a header result only while the channel's frame is current, from
+       its SFD to an abort (an abort in the same cycle counts first). A late result leaves
+       the channel closed and posts ABORTED with its own header fields, or PHR_ERROR when
+       the header fails.
+     - Bench run ``phr_wait`` (two sample resets, no status mixes two frames, a frame cut
+       inside its PHR posts nothing). It failed on the RTL before the fix and passes after.

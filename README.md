@@ -68,9 +68,6 @@ Known weaknesses, found by reasoning or by probes and not fixed:
 - A chip period that ends on the first chip of a two-chip slot makes the SFD correlator skip
   the next period. If that period holds the SFD, the frame is lost. The reference model does
   the same, and the specification's "every full aligned period" does not hold there.
-- A sample-clock reset while a channel waits for its header result posts no status, and the
-  late header result leaves the decoder with that channel's frame open until its next
-  header. The specification does not define a status for this case, and no test covers it.
 - Eight mutants survive: two are equivalent at the ports but unproved (an SRAM read enable
   held on, one write-mask bit of a mask tied high), one changes a reset value that is always
   overwritten, one delays the decoder by up to one traceback at a block boundary, and four in
@@ -79,7 +76,9 @@ Known weaknesses, found by reasoning or by probes and not fixed:
 - Icarus 13 refuses the unpacked array parameters in corr_bank.sv and corr_cordic.sv and
   stops on the struct arrays of frame_ctrl.sv, so scripts/xprop_sim.py simulates the RTL as
   Yosys elaborates it, in Icarus.
-- The bench takes about 30 s on an idle machine and over 40 s on a loaded one.
+- The bench takes about 30 s on an idle machine and over 40 s on a loaded one. With run
+  phr_wait in place of phr_cut its twelve runs took 58 s in all on a machine with a load of
+  about 14 (`signoff run --only design,bench`).
 
 CI (`.ci/run`) passed on a clean clone of commit 9df6b41 with an empty HOME, 10 steps of 10,
 in 63 minutes on a loaded machine (about 30 unloaded): 11 of them for the mutants and most
