@@ -132,3 +132,30 @@ Two changes to the architecture came after the review and have not been reviewed
 per-frame link-quality report (CH_QUALITY, the SFD correlation and the carrier frequency at
 the last PHR chip) and the choice of 16 correlator lanes after the first synthesis. Both
 are to go through the same review before the RTL is frozen.
+
+Review of the changes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F3
+     - A chip period whose last chip is the first chip of a two-chip slot closes before
+       its result is back, and the next period was not started while the result was
+       pending. In SFD wait the SFD period is then skipped and the frame is lost. The
+       same gate in search and refine delays the lock by one period, which loses a
+       preamble with no period to spare.
+     - minor
+     - A period starts while the previous result is pending, and the result is applied
+       when it arrives. The first chip of such a period enters the correlator as a zero,
+       so it clears the sums for whatever state the result brings. A lock or a found SFD
+       drops the period, because the chip counter is re-based or the PHR starts.
+     - Bench run ``ppm``: channel 2 has a two-chip slot on the last chip of its
+       detecting pass (8-period preamble, +80 ppm). The earlier gate fails this run on
+       CH_QUALITY. No run yet has a two-chip slot in front of a running SFD period.

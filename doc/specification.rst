@@ -330,8 +330,9 @@ followed by one refine period. On the next full period, lanes 0 to 5 correlate t
 code phase coherently over 32 chips in all three bins. The bin with the largest magnitude
 wins if 16 x magnitude > 8 x period energy, and otherwise the channel searches again. The
 lock angle is a 12-step vectoring CORDIC of that bin's sum. The lock command is issued 17
-cycles after the refine period's last chip (24 when the shared CORDIC is busy). That chip is
-the first of a slot, so the lock applies to the chip that follows the refine period.
+cycles after the refine period's last chip (24 when the shared CORDIC is busy), so the lock
+applies to the chip that follows the refine period. When that last chip is the first of a
+two-chip slot, the second chip comes before the lock and is not used.
 
 SFD
 ~~~
@@ -725,6 +726,12 @@ Special cases
 - Two chips or none in a slot. Tracking makes zero, one or two chips a slot, at least 5
   cycles apart. The ring writes each chip and the despreader reads one chip per chip
   written, so the ring depth does not drift with the chip-rate offset.
+- Period start before a result. When a pass or period ends on the first chip of a two-chip
+  slot, the second chip starts the next period before the result is back. That chip enters
+  the correlator as a search chip of value zero, which clears the segment sums and the
+  energy and adds nothing, and the result then sets the state in which the period runs on.
+  A lock or a found SFD ends the period instead. Every full aligned period is therefore
+  used in search, refine and SFD wait, with its first chip counted as zero in this case.
 - Failed PHR. frame_decode reports the failure, frame control unlocks the channel, clears
   its ring and returns it to search. The frame sends nothing to the MAC. Its status reads
   PHR_ERROR with the rate mode and length as received and a switch depth of 0.

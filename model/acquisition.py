@@ -157,7 +157,6 @@ class Acquisition:
         self.lanes = lanes
         self.passes = passes(lanes)
         self.enable = enable
-        self.busy = False
         self.closed = False
         self.channels = [Channel() for _ in range(8)]
 
@@ -176,7 +175,7 @@ class Acquisition:
     def _search(self, number, chan, index, re, im):
         events = []
         position = index % 32
-        if position == 0 and chan.chips >= chan.restart_at and (self.enable >> number) & 1 and not self.busy:
+        if position == 0 and chan.chips >= chan.restart_at and (self.enable >> number) & 1:
             chan.pass_active = True
             chan.lane_a = [0] * self.lanes
             chan.lane_b = [0] * self.lanes
@@ -216,7 +215,7 @@ class Acquisition:
         # One more preamble period on the winning code phase, coherent over 32 chips in every bin
         events = []
         position = index % 32
-        if position == 0 and not self.busy:
+        if position == 0:
             chan.pass_active = True
             chan.coherent = [[0, 0] for _ in range(3)]
             chan.energy = 0
@@ -252,7 +251,7 @@ class Acquisition:
         value = lane_value(soft)
         if not locked:
             chan.period_active = False
-        elif position == 0 and not self.busy:
+        elif position == 0:
             chan.period_active = True
             chan.sums = [0, 0, 0]
         if chan.period_active:
@@ -368,8 +367,10 @@ class Acquisition:
 
     def chip(self, number, index, re, im, soft, locked, busy=False):
         # A chip that follows a closed pass or period within one slot comes before that period's
-        # result, so it starts nothing (busy). closed tells the caller that this chip closes one.
-        self.busy = busy
+        # result (busy). It starts the next period in the state that the result gives, with a
+        # value of zero. closed tells the caller that this chip closes one.
+        if busy:
+            re, im, soft = 0, 0, 0
         chan = self.channels[number]
         if chan.state in (SEARCH, REFINE):
             running = chan.pass_active

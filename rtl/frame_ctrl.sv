@@ -119,7 +119,7 @@ module frame_ctrl #(
   // CHANNEL STATE
   logic [2:0]  state [8];
   logic        active [8];       // a pass or period is running
-  logic        busy [8];         // waiting for the result of a period
+  logic        busy [8];         // result of the last period still to come
   logic [2:0]  pass [8];
   logic [4:0]  periods [8];
   logic [4:0]  code_phase [8];
@@ -169,6 +169,7 @@ module frame_ctrl #(
   logic        live_command;
   logic [2:0]  live_kind;
   logic        live_last;
+  logic        live_blank;
 
   assign chip_channel = trk_chip_channel;
   assign position = trk_chip_index[4:0];
@@ -185,15 +186,15 @@ module frame_ctrl #(
       command_wanted[ch] = 1'b0;
       case (state[ch])
         SEARCH: begin
-          start_pass[ch] = period_start && ch_enable[ch] && !busy[ch];
+          start_pass[ch] = period_start && ch_enable[ch];
           command_wanted[ch] = start_pass[ch] || active[ch];
         end
         REFINE: begin
-          start_pass[ch] = period_start && !busy[ch];
+          start_pass[ch] = period_start;
           command_wanted[ch] = start_pass[ch] || active[ch];
         end
         LOCKING, SFD: begin
-          start_pass[ch] = period_start && trk_chip_locked && !busy[ch];
+          start_pass[ch] = period_start && trk_chip_locked;
           command_wanted[ch] = trk_chip_locked && (start_pass[ch] || (active[ch] && state[ch] == SFD));
         end
         PHR: begin
@@ -207,15 +208,22 @@ module frame_ctrl #(
     end
   end
 
+  // A period can start in the second chip of a slot, before the result of the period that the
+  // first chip closed. Its first chip then goes in as a search chip of value zero, which clears
+  // the segment sums and the energy whatever state the result brings, and adds nothing.
   always_comb begin
     live_command = trk_chip_valid && command_wanted[chip_channel];
     live_last = phr_last[chip_channel];
+    live_blank = period_start && busy[chip_channel];
     case (chip_state)
       REFINE: live_kind = KIND_REFINE;
       LOCKING, SFD: live_kind = KIND_SFD;
       PHR: live_kind = KIND_DSSS;
       default: live_kind = KIND_SEARCH;
     endcase
+    if (live_blank) begin
+      live_kind = KIND_SEARCH;
+    end
   end
 
   // RING READ
@@ -370,13 +378,13 @@ module frame_ctrl #(
       cmd_period_last <= period_end;
       cmd_last <= live_last;
       cmd_shift <= 3'd0;
-      cmd_soft <= trk_chip_soft;
+      cmd_soft <= live_blank ? 12'd0 : trk_chip_soft;
     end
     cmd_pass <= pass[chip_channel];
     cmd_code_phase <= code_phase[chip_channel];
     cmd_index <= trk_chip_index;
-    cmd_re <= trk_chip_re;
-    cmd_im <= trk_chip_im;
+    cmd_re <= live_blank ? 12'd0 : trk_chip_re;
+    cmd_im <= live_blank ? 12'd0 : trk_chip_im;
   end
 
   // RING WRITES AND CLEARS
@@ -644,8 +652,10 @@ module frame_ctrl #(
         busy[refine_fail_channel] <= 1'b0;
         state[refine_fail_channel] <= SEARCH;
       end
+      // The chip counter is re-based at the lock, so a period begun before it is dropped
       if (lock_valid) begin
         busy[lock_channel] <= 1'b0;
+        active[lock_channel] <= 1'b0;
         state[lock_channel] <= LOCKING;
         periods[lock_channel] <= 5'd0;
         trk_lock_valid <= 1'b1;
@@ -660,6 +670,7 @@ module frame_ctrl #(
         busy[sfd_channel] <= 1'b0;
         if (sfd_found) begin
           state[sfd_channel] <= PHR;
+          active[sfd_channel] <= 1'b0;
           coded[sfd_channel] <= 15'd0;
           amplitude[sfd_channel] <= sfd_correlation;
           link[sfd_channel] <= sfd_correlation;

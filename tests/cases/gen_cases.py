@@ -237,13 +237,27 @@ def switch():
     return run
 
 
+# Fractional starts of the two-chip slot frames in ppm. Each puts a two-chip slot of its channel
+# on the last chip of one period (see ppm), found by running the receiver model over a grid.
+SLOT_BEFORE_SFD = 0.985
+SLOT_AT_DETECTION = 0.504
+
+
 def ppm():
     run = Run("ppm", 14)
     lengths = {0: 7, 1: 30, 2: 60, 3: 120}
+    starts = [30 + 11 * c for c in range(CHANNELS)]
+
+    # Channels 0 and 2 first carry an 8-period preamble whose chip periods meet a two-chip slot
+    slotted = {0: SLOT_BEFORE_SFD, 2: SLOT_AT_DETECTION}
+    early = {}
+    for c, fraction in slotted.items():
+        early[c] = run.add(c, 3, 6, starts[c], periods=8, ppm=80.0, fraction=fraction)
+        starts[c] = early[c].end_us() + 30
     for c in range(CHANNELS):
         rate = c // 2
-        run.add(c, rate, lengths[rate], 30 + 11 * c, ppm=80.0 if c % 2 == 0 else -80.0)
-    run.meta = [_signed(p.ppm) for p in run.placements]
+        run.add(c, rate, lengths[rate], starts[c], ppm=80.0 if c % 2 == 0 else -80.0)
+    run.meta = [_signed(p.ppm) for p in run.placements if p not in early.values()]
     return run
 
 

@@ -65,9 +65,10 @@ The clock report misses insertion and skew, and two SRAM mask pins are 1 ps over
 Each miss stands in signoff/pending with its figure.
 
 Known weaknesses, found by reasoning or by probes and not fixed:
-- A chip period that ends on the first chip of a two-chip slot makes the SFD correlator skip
-  the next period. If that period holds the SFD, the frame is lost. The reference model does
-  the same, and the specification's "every full aligned period" does not hold there.
+- No bench run puts a two-chip slot on the last chip of a running SFD-wait period, the case
+  in which the earlier gate lost the frame. The ppm run covers a period started before the
+  search result (channel 2). Channel 0 of ppm has its slot in front of the SFD period, but
+  that period is not a running one, so it does not exercise the change.
 - A sample-clock reset while a channel waits for its header result posts no status, and the
   late header result leaves the decoder with that channel's frame open until its next
   header. The specification does not define a status for this case, and no test covers it.
