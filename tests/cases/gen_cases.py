@@ -237,9 +237,12 @@ def switch():
     return run
 
 
-# Fractional starts of the two-chip slot frames in ppm. Each puts a two-chip slot of its channel
-# on the last chip of one period (see ppm), found by running the receiver model over a grid.
-SLOT_BEFORE_SFD = 0.985
+# Starts of the two-chip slot frames in ppm, found by running the receiver model over a grid
+# of fractional starts. Channel 0 gets a two-chip slot on the last chip of the running SFD-wait
+# period in front of the SFD period, which the old period gate skipped (only 0.990 to 0.992 us
+# past 33 us do that). Channel 2 gets one on the last chip of its detecting pass.
+SLOT_BEFORE_SFD_START = 33
+SLOT_BEFORE_SFD = 0.991
 SLOT_AT_DETECTION = 0.504
 
 
@@ -247,6 +250,7 @@ def ppm():
     run = Run("ppm", 14)
     lengths = {0: 7, 1: 30, 2: 60, 3: 120}
     starts = [30 + 11 * c for c in range(CHANNELS)]
+    starts[0] = SLOT_BEFORE_SFD_START
 
     # Channels 0 and 2 first carry an 8-period preamble whose chip periods meet a two-chip slot
     slotted = {0: SLOT_BEFORE_SFD, 2: SLOT_AT_DETECTION}
