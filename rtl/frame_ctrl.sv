@@ -226,6 +226,12 @@ module frame_ctrl #(
     end
   end
 
+  // Period started before the last result
+  cover property (@(posedge clk) disable iff (rst)
+    trk_chip_valid && start_pass[chip_channel] && busy[chip_channel]);
+  cover property (@(posedge clk) disable iff (rst)
+    trk_chip_valid && start_pass[chip_channel] && busy[chip_channel] && chip_state == SFD);
+
   // RING READ
   // A channel reads its ring in its own slot, at slot_cycle 0 and 5. The data reaches the
   // correlator at slot_cycle 4 and 9, clear of the live chips at 8 and 3.
