@@ -156,6 +156,17 @@ Review of the changes
        when it arrives. The first chip of such a period enters the correlator as a zero,
        so it clears the sums for whatever state the result brings. A lock or a found SFD
        drops the period, because the chip counter is re-based or the PHR starts.
-     - Bench run ``ppm``: channel 2 has a two-chip slot on the last chip of its
-       detecting pass (8-period preamble, +80 ppm). The earlier gate fails this run on
-       CH_QUALITY. No run yet has a two-chip slot in front of a running SFD period.
+       Still open: with a two-chip slot at the end of the refine period and a code
+       phase of 0, the period begun before the lock is dropped and the first SFD-wait
+       period is lost. This is listed as a weakness and the RTL is unchanged for it.
+     - Bench run ``ppm`` at +80 ppm with 8-period preambles. Channel 0 has a two-chip
+       slot on the last chip of a running SFD-wait period in front of the SFD period.
+       The earlier gate loses that frame (the run ends on the watchdog with no status
+       for it). Channel 2 has a two-chip slot on the last chip of its detecting pass,
+       which the earlier gate turns into a one-period delay of the lock and a CH_QUALITY
+       mismatch but not a lost frame. A lost frame from this case needs a detection in
+       the sixth pass or later, and the receiver model detected in the second or third
+       pass in all 150 starts of a grid (channel 0 of ``ppm``, 30, 37 and 44 us, steps
+       of 0.02 us). Two cover properties in frame_ctrl (a period start while a result
+       is pending, in any state and in SFD wait) are hit by ``ppm``, ``errors`` and
+       ``reset_smp``.

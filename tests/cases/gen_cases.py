@@ -239,8 +239,9 @@ def switch():
 
 # Starts of the two-chip slot frames in ppm, found by running the receiver model over a grid
 # of fractional starts. Channel 0 gets a two-chip slot on the last chip of the running SFD-wait
-# period in front of the SFD period, which the old period gate skipped (only 0.990 to 0.992 us
-# past 33 us do that). Channel 2 gets one on the last chip of its detecting pass.
+# period in front of the SFD period, which a gate on the pending result would skip. Few starts
+# do that (33.990 to 33.992 us and 33.996 to 33.998 us in a grid over 30, 31 and 33 us with
+# steps of 0.002 us). Channel 2 gets one on the last chip of its detecting pass.
 SLOT_BEFORE_SFD_START = 33
 SLOT_BEFORE_SFD = 0.991
 SLOT_AT_DETECTION = 0.504

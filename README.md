@@ -65,10 +65,12 @@ The clock report misses insertion and skew, and two SRAM mask pins are 1 ps over
 Each miss stands in signoff/pending with its figure.
 
 Known weaknesses, found by reasoning or by probes and not fixed:
-- No bench run puts a two-chip slot on the last chip of a running SFD-wait period, the case
-  in which the earlier gate lost the frame. The ppm run covers a period started before the
-  search result (channel 2). Channel 0 of ppm has its slot in front of the SFD period, but
-  that period is not a running one, so it does not exercise the change.
+- A refine period that ends on the first chip of a two-chip slot still costs the first
+  SFD-wait period when the code phase is 0. The period begun on the slot's second chip is
+  dropped at the lock, because the lock re-bases the chip counter, and the next period starts
+  32 chips later. The frame is lost only if that period holds the SFD, which needs a
+  detection in the sixth pass or later of an 8-period preamble. The receiver model detects in
+  the second or third pass at the bench's SNR, and no bench run has the case.
 - A sample-clock reset while a channel waits for its header result posts no status, and the
   late header result leaves the decoder with that channel's frame open until its next
   header. The specification does not define a status for this case, and no test covers it.
