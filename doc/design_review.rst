@@ -156,3 +156,28 @@ cases below were found.
        the header fails.
      - Bench run ``phr_wait`` (two sample resets, no status mixes two frames, a frame cut
        inside its PHR posts nothing). It failed on the RTL before the fix and passes after.
+   * - F3
+     - A chip period whose last chip is the first chip of a two-chip slot closes before
+       its result is back, and the next period was not started while the result was
+       pending. In SFD wait the SFD period is then skipped and the frame is lost. The
+       same gate in search and refine delays the lock by one period, which loses a
+       preamble with no period to spare.
+     - minor
+     - A period starts while the previous result is pending, and the result is applied
+       when it arrives. The first chip of such a period enters the correlator as a zero,
+       so it clears the sums for whatever state the result brings. A lock or a found SFD
+       drops the period, because the chip counter is re-based or the PHR starts.
+       Still open: with a two-chip slot at the end of the refine period and a code
+       phase of 0, the period begun before the lock is dropped and the first SFD-wait
+       period is lost. This is listed as a weakness and the RTL is unchanged for it.
+     - Bench run ``ppm`` at +80 ppm with 8-period preambles. Channel 0 has a two-chip
+       slot on the last chip of a running SFD-wait period in front of the SFD period.
+       The earlier gate loses that frame (the run ends on the watchdog with no status
+       for it). Channel 2 has a two-chip slot on the last chip of its detecting pass,
+       which the earlier gate turns into a one-period delay of the lock and a CH_QUALITY
+       mismatch but not a lost frame. A lost frame from this case needs a detection in
+       the sixth pass or later, and the receiver model detected in the second or third
+       pass in all 150 starts of a grid (channel 0 of ``ppm``, 30, 37 and 44 us, steps
+       of 0.02 us). Two cover properties in frame_ctrl (a period start while a result
+       is pending, in any state and in SFD wait) are hit by ``ppm``, ``errors`` and
+       ``reset_smp``.

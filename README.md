@@ -65,9 +65,12 @@ The clock report misses insertion and skew, and two SRAM mask pins are 1 ps over
 Each miss stands in signoff/pending with its figure.
 
 Known weaknesses, found by reasoning or by probes and not fixed:
-- A chip period that ends on the first chip of a two-chip slot makes the SFD correlator skip
-  the next period. If that period holds the SFD, the frame is lost. The reference model does
-  the same, and the specification's "every full aligned period" does not hold there.
+- A refine period that ends on the first chip of a two-chip slot still costs the first
+  SFD-wait period when the code phase is 0. The period begun on the slot's second chip is
+  dropped at the lock, because the lock re-bases the chip counter, and the next period starts
+  32 chips later. The frame is lost only if that period holds the SFD, which needs a
+  detection in the sixth pass or later of an 8-period preamble. The receiver model detects in
+  the second or third pass at the bench's SNR, and no bench run has the case.
 - Eight mutants survive: two are equivalent at the ports but unproved (an SRAM read enable
   held on, one write-mask bit of a mask tied high), one changes a reset value that is always
   overwritten, one delays the decoder by up to one traceback at a block boundary, and four in
