@@ -91,12 +91,11 @@ $(FILL_LAYERS): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 ECO_GDS_INPUTS = $(wildcard $(FLOW_HOME)/platforms/sky130hd/gds/*.gds) \
   $(patsubst %.lef,$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/%.gds,$(notdir $(wildcard $(VIEWS)/*.lef)))
 ECO_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(WORK)/reports/sky130hd/atyrau_demod/base \
-  SRAM_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS)
-SIGNOFF_PARASITICS ?= $(BUILD_DIR)/signoff/atyrau_demod/parasitics
+  SRAM_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME)
 
 eco: final
 	@mkdir -p $(STAMPS)
-	@hash=$$( { sha256sum flow/eco.tcl; cat $(STAMPS)/final; ls -l --time-style=+%s $(SIGNOFF_PARASITICS) 2>/dev/null; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum flow/eco.tcl flow/extract.tcl flow/hooks/clock_figures.tcl; cat $(STAMPS)/final; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(STAMPS)/eco ] && [ "$$(cat $(STAMPS)/eco)" = "$$hash" ] && [ -f $(RESULTS)/7_eco.gds ]; then \
 	  echo "eco: inputs unchanged, kept 7_eco.gds"; \
 	else \

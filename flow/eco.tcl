@@ -19,20 +19,18 @@ set_propagated_clock [all_clocks]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # PARASITICS
-# Sign-off's extraction is used where it is newer than the routed database,
-# and the flow's own extraction otherwise.
-set signoff_corners {slow ss_100C_1v60 fast ff_n40C_1v95}
-set database_time [file mtime $results/6_final.odb]
-dict for {corner name} $signoff_corners {
-  set spef $::env(SIGNOFF_PARASITICS)/$name.spef
-  if {[file exists $spef] && [file mtime $spef] > $database_time} {
-    puts "eco: $corner parasitics from $spef"
+# Each corner is extracted here with the kit's rules for it, max RC at the
+# slow corner and min RC at the fast one, as sign-off does.
+source $project/flow/extract.tcl
+set extraction_corners {slow ss_100C_1v60 fast ff_n40C_1v95}
+proc extract_and_read {label} {
+  dict for {corner name} $::extraction_corners {
+    set spef $::env(RESULTS_DIR)/7_eco_${label}_$name.spef
+    extract_corner $name $spef
     read_spef -corner $corner $spef
-  } else {
-    puts "eco: $corner parasitics from 6_final.spef"
-    read_spef -corner $corner $results/6_final.spef
   }
 }
+extract_and_read routed
 
 proc report_slack {label} {
   puts "eco $label:"
@@ -50,7 +48,6 @@ report_slack before
 # database before its own changes.
 set rounds 2
 set retuned {}
-define_process_corner -ext_model_index 0 X
 for {set round 1} {$round <= $rounds} {incr round} {
   # Cells that exist before the ECO are locked around detailed placement, so
   # that only new and resized cells move.
@@ -123,80 +120,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   } else {
     set retuned {}
   }
-
-  # TRUNK WIRES
-  # The router left the double-width trunk wires of R07 in pieces (eight opens,
-  # with minimum-area faults at the breaks) while reporting them clean, so the
-  # trunk nets lose their non-default rule and are routed again.
-  if {$round == 1} {
-    foreach net [$block getNets] {
-      if {[$net getNonDefaultRule] eq "NULL"} continue
-      $net setNonDefaultRule NULL
-      dict set retuned [$net getName] $net
-    }
-    puts "eco: [dict size $retuned] nets to route again without a non-default rule or with a new root chain"
-  }
-
-  # CLOCK LEAVES
-  # Leaf nets whose flops stretch along an SRAM face carry more than 0.15 ns of
-  # slew to their clock pins at tt (0.31 ns in R07). At ss the same pins see
-  # 1.26 to 1.65 times as much, and every pin over 0.15 ns at tt was over
-  # 0.22 ns at ss in R07. A clkbuf_8 at the centre of the far half of such a
-  # net's register pins takes that half over.
-  set leaf_limit_ns 0.22
-  set long_leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal] && ![regexp {clkbuf|clkinv|sdlclkp|__buf_|dlygate} [[[$iterm getInst] getMaster] getName]]} {
-        lappend sinks $iterm
-      }
-    }
-    if {$driver eq "" || [llength $sinks] < 2} continue
-    if {![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
-    set worst 0.0
-    foreach iterm $sinks {
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > $leaf_limit_ns} { lappend long_leaves [list $net $driver $sinks] }
-  }
-  set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-  set leaf_index 0
-  foreach entry $long_leaves {
-    lassign $entry net driver sinks
-    lassign [[$driver getInst] getLocation] dx dy
-    set by_distance [lsort -integer -index 1 [lmap iterm $sinks {
-      set box [$iterm getBBox]
-      list $iterm [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}] [$box xMin] [$box yMin]
-    }]]
-    set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
-    set sum_x 0
-    set sum_y 0
-    foreach entry_far $far {
-      set sum_x [expr {$sum_x + [lindex $entry_far 2]}]
-      set sum_y [expr {$sum_y + [lindex $entry_far 3]}]
-    }
-    incr leaf_index
-    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_eco_${leaf_index}_buffer]
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set branch [odb::dbNet_create $block clock_leaf_eco_$leaf_index]
-    $branch setSigType CLOCK
-    [$buffer findITerm X] connect $branch
-    foreach entry_far $far {
-      set iterm [lindex $entry_far 0]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    dict set retuned [$net getName] $net
-  }
-  puts "eco: [llength $long_leaves] clock leaves over $leaf_limit_ns ns of slew at the slow corner split"
 
   # REPAIR
   repair_design
@@ -272,9 +195,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
 
   # EXTRACTION
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/7_eco.spef
-  read_spef $results/7_eco.spef
+  extract_and_read round_$round
   report_slack "after round $round"
   set hold_ns [expr {[sta::worst_slack_cmd min] * 1e9}]
   set slew_misses [sta::max_slew_violation_count]
