@@ -1085,13 +1085,53 @@ as skew. ``scripts/hold_report.tcl`` reports hold and hold buffers by launch and
 pair, in both modes and at the three corners.
 
 - Insertion. The clocks enter at the southwest corner. The farthest sinks are at the east
-  end of the core, about 1 mm up the west side and 2.9 mm along the central band. We budget
-  about 1 ns for the leaf levels below the spine, which leaves about 2.5 ns for the trunk
-  and spine, or 0.6 ns a millimetre at the slow corner. A chain of clkbuf_16 costs 0.57 to
-  0.9 ns a millimetre at ss, and one of clkinv_16 0.34 to 0.46 ns, so the stages that drive
-  the long trunk wires are clkinv_16, four on every clk_core path and two on hclk, and the
-  taps are clock buffers (run R06). Trunk wires take a double-width, double-spacing rule on
-  met3 and met4. clk_smp reaches only sample_capture,
+  end of the core, about 1 mm up the west side and 2.9 mm along the central band. A chain of
+  clkbuf_16 costs 0.57 to 0.9 ns a millimetre at ss, and one of clkinv_16 0.34 to 0.46 ns
+  (run R06), so the stages that drive the long trunk wires are clkinv_16, four on every
+  clk_core path and two on hclk. Run R06 reached its columns at about 2.1 ns and then spent
+  1.9 to 2.4 ns in a gate tap, a gate and two levels below the gate, so the tree below each
+  column is built to a budget of its own. Every register sits exactly two cells below its
+  column: a tap, then a clock gate or a leaf buffer that drives it directly. The gates of
+  the netlist are copied by place into groups of at most 12 registers (sdlclkp_4), leaf
+  buffers (clkbuf_8) take at most 16 ungated sinks, and each tap (clkbuf_16) drives at
+  most 12 gates and leaves. The budget at ss_100C_1v60 is:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Stage
+       - Cells
+       - Budget (ns)
+       - Arrival (ns)
+     * - root mux and root inverter
+       - mux2_4, clkinv_16
+       - 0.60
+       - 0.60
+     * - west trunk and central spine
+       - two clkinv_16
+       - 0.90
+       - 1.50
+     * - column buffer and column net
+       - clkinv_16
+       - 0.50
+       - 2.00
+     * - tap and its net
+       - clkbuf_16
+       - 0.45
+       - 2.45
+     * - clock gate or leaf buffer and its net
+       - sdlclkp_4 or clkbuf_8
+       - 0.45
+       - 2.90
+     * - balance and margin
+       -
+       - 0.60
+       - 3.50
+
+  That leaves 1.5 ns below a column for a gated branch, of which 0.9 ns is used and the
+  rest covers the balance buffers that bring early taps to the latest. Trunk wires take the
+  default rule on met3 and met4, because the detailed router left eight nets in pieces under
+  a double-width, double-spacing rule (run R07). clk_smp reaches only sample_capture,
   so its root gets a chain of clock buffers (not delay cells, so that it tracks the other
   trees across corners) that brings its insertion up to clk_core's.
 - Spread of the means. Every clk_smp-to-clk_core and clk_core-to-hclk path is a timed

@@ -59,7 +59,7 @@ proc tap_means {} {
   set means {}
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {![regexp {^core_clock_(tap|gates|gap)_[a-z0-9]+_[0-9]+$} $name]} continue
+    if {![regexp {^core_clock_tap_[0-9]+_clock$} $name]} continue
     set pins [tap_registers $net]
     if {![llength $pins]} continue
     dict set means $name [mean_of [lmap pin $pins { dict get [pin_latency $pin] slow }]]
@@ -72,11 +72,11 @@ set means [tap_means]
 set latest [tcl::mathfunc::max 0.0 {*}[dict values $means]]
 dict for {tap mean} $means {
   set stages [expr {int(($latest - $tap_step_ns - $mean) / $tap_step_ns + 0.5)}]
-  set driver [$block findInst ${tap}_buffer]
+  set driver [$block findInst [string range $tap 0 end-6]]
   lassign [$driver getLocation] x y
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set input [[$driver findITerm A] getNet]
-    insert_buffer -net [$input getName] -load_pins [list ${tap}_buffer/A] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+    insert_buffer -net [$input getName] -load_pins [list [$driver getName]/A] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
       -location [list [expr {($x - 6000 * $stage) / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name ${tap}_delay_$stage -net_name ${tap}_$stage
   }
@@ -86,40 +86,6 @@ set balanced [tap_means]
 dict for {tap mean} $means {
   puts [format "tap %s: %.3f ns, balanced %.3f ns" $tap $mean [dict get $balanced $tap]]
 }
-
-# GATE BALANCE
-# Below one gate tap, gates with a few flops finish early and copies with a
-# hundred or more late. Clock buffers in front of each early gate bring the
-# mean of its flops within half a step of the flop taps.
-set flop_taps [dict filter $balanced key core_clock_tap_*]
-set gate_goal [mean_of [dict values $flop_taps]]
-set gate_step_ns 0.20
-set gate_means {}
-foreach inst [$block getInsts] {
-  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
-  if {![string match core_clock_gates_* [[[$inst findITerm CLK] getNet] getName]]} continue
-  set pins [tap_registers [[$inst findITerm GCLK] getNet]]
-  if {[llength $pins]} {
-    dict set gate_means $inst [mean_of [lmap pin $pins { dict get [pin_latency $pin] slow }]]
-  }
-}
-
-# All gates are measured before the first buffer goes in, since every edit
-# makes the next measurement time the whole design again.
-set padded 0
-dict for {inst mean} $gate_means {
-  set stages [expr {int(($gate_goal - $mean) / $gate_step_ns + 0.5)}]
-  lassign [$inst getLocation] x y
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    insert_buffer -net [[[$inst findITerm CLK] getNet] getName] -load_pins [list [$inst getName]/CLK] \
-      -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
-      -location [list [expr {($x - 4000 * $stage) / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name [$inst getName]_delay_$stage -net_name [$inst getName]_clock_$stage
-  }
-  incr padded [expr {max(0, $stages)}]
-}
-estimate_parasitics -placement
-puts [format "gate balance: %d buffers towards %.3f ns" $padded $gate_goal]
 
 # ROOT CHAINS
 # The three functional trees start at their muxes in the southwest corner, but
