@@ -78,6 +78,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS      = -min_distance 4 -min_distance_in_tracks
 
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/detail_place.tcl
+
 export PLACE_DENSITY         = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
