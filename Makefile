@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) SRAM_VIEWS=$(VIEWS) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
 .PHONY: views synth floorplan globalplace place cts globalroute route final eco handoff signoff
-.PHONY: ci ci-flow check-floorplan test-floorplan-check early own-checks test-own-checks clean
+.PHONY: ci ci-flow check-floorplan test-floorplan-check early own-checks test-own-checks picture clean
 
 # STAGE RUNNER
 # A stage runs again only when the hash of its inputs changes: the settings in
@@ -157,6 +157,22 @@ test-own-checks:
 
 early: globalplace
 	signoff run $(TOML) --early $(RESULTS)/3_3_place_gp.odb
+
+# LAYOUT PICTURE
+# Drawn from the ECO's database, or the flow's when the ECO has not run.
+# PICTURE_ODB names another stage's database, and PICTURE_CAPTION adds the
+# run to the caption.
+PICTURE         := $(BUILD_DIR)/picture
+PICTURE_ODB     ?= $(firstword $(wildcard $(RESULTS)/7_eco.odb $(RESULTS)/6_final.odb))
+PICTURE_CAPTION ?=
+DRAW_PICTURE     = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py -rd shapes=$(PICTURE)/layout.json
+
+picture:
+	@[ -n "$(PICTURE_ODB)" ] || { echo "picture: neither 7_eco.odb nor 6_final.odb in $(RESULTS)"; exit 1; }
+	@mkdir -p $(PICTURE)
+	openroad -python -exit scripts/layout_dump.py $(PICTURE_ODB) $(PICTURE)/layout.json
+	$(DRAW_PICTURE) -rd png=$(PICTURE)/layout.png -rd caption="$(PICTURE_CAPTION)"
+	$(DRAW_PICTURE) -rd png=$(PICTURE)/layout-small.png -rd width=700
 
 # CONTINUOUS INTEGRATION
 ci-flow: globalplace

@@ -93,6 +93,7 @@ sign-off step since.
 | `make ci` | the CI test command (`scripts/ci.sh`): unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, `signoff run --early` |
 | `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `route`, `final` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/atyrau_demod.toml` and the project's own checks |
+| `make picture` | draws `build/picture/layout.png` (1600 by 1150) and `layout-small.png` (700 wide) from `7_eco.odb`, or `6_final.odb` when the ECO has not run: routed metal, macro names, the clock trunk and its taps; `PICTURE_ODB=` draws any other stage and `PICTURE_CAPTION=` names the run |
 | `python3 tests/cases/gen_cases.py` | writes the bench vectors from the reference model |
 
 Results go to `build/` (`BUILD=` moves them). `NUM_CORES` sets the threads of the flow
