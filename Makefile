@@ -165,14 +165,13 @@ early: globalplace
 PICTURE         := $(BUILD_DIR)/picture
 PICTURE_ODB     ?= $(firstword $(wildcard $(RESULTS)/7_eco.odb $(RESULTS)/6_final.odb))
 PICTURE_CAPTION ?=
-DRAW_PICTURE     = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py -rd shapes=$(PICTURE)/layout.json
 
 picture:
 	@[ -n "$(PICTURE_ODB)" ] || { echo "picture: neither 7_eco.odb nor 6_final.odb in $(RESULTS)"; exit 1; }
 	@mkdir -p $(PICTURE)
 	openroad -python -exit scripts/layout_dump.py $(PICTURE_ODB) $(PICTURE)/layout.json
-	$(DRAW_PICTURE) -rd png=$(PICTURE)/layout.png -rd caption="$(PICTURE_CAPTION)"
-	$(DRAW_PICTURE) -rd png=$(PICTURE)/layout-small.png -rd width=700
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py -rd shapes=$(PICTURE)/layout.json \
+	  -rd png=$(PICTURE)/layout.png -rd small=$(PICTURE)/layout-small.png -rd caption="$(PICTURE_CAPTION)"
 
 # CONTINUOUS INTEGRATION
 ci-flow: globalplace
