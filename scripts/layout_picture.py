@@ -28,7 +28,11 @@ styles = [
 ]
 colours = {name: colour for name, colour, pattern in styles}
 patterns = {name: pattern for name, colour, pattern in styles}
-grow = {"fixed": 1.5, "read_data": 1.5, "pins": 4.0}
+
+# Small shapes grow and outlines get their width in pixels of the full-size
+# picture, about 2 um on this block.
+pixel_size = (shapes["die"][2] - shapes["die"][0]) / 1500.0
+grow = {"fixed": 0.75 * pixel_size, "read_data": 0.75 * pixel_size, "pins": 2.0 * pixel_size}
 trunk_colour = pya.QColor(0xd0, 0x10, 0x60)
 tap_colour = pya.QColor(0x20, 0x20, 0x20)
 text_colour = pya.QColor(0x20, 0x20, 0x20)
@@ -51,7 +55,7 @@ def insert_boxes(name, boxes, margin=0.0):
 
 
 # OUTLINES
-for name, line_width in (("core", 3), ("die", 1)):
+for name, line_width in (("core", 1.5 * pixel_size), ("die", 0.5 * pixel_size)):
     x0, y0, x1, y1 = shapes[name]
     corners = [pya.DPoint(x0, y0), pya.DPoint(x1, y0), pya.DPoint(x1, y1), pya.DPoint(x0, y1), pya.DPoint(x0, y0)]
     cell.shapes(layers["outline"]).insert(pya.DPath(corners, line_width))
