@@ -90,7 +90,7 @@ view.max_hier()
 
 
 def caption_text():
-    routed_metal = sum(len(boxes) for boxes in shapes["metal"].values())
+    routed_metal = len(shapes["trunk"]) + sum(len(boxes) for boxes in shapes["metal"].values())
     words = "%s, %s: %s" % (shapes["design"], shapes["database"], "routed" if routed_metal else "no routed metal")
     if shapes["trunk_nets"]:
         words += ", clock trunk of %d nets (%d routed) and %d taps" % (
@@ -180,6 +180,7 @@ def draw(width, path):
     if not small:
         legend[:0] = [("cells", "rect", pya.QColor(colours["cells"]))]
         legend[5:5] = [("fixed cells", "rect", pya.QColor(colours["fixed"]))]
+        legend[7:7] = [("trunk stage", "square", trunk_colour)]
     legend_font = font(15)
     metrics = pya.QFontMetrics(legend_font)
     painter.setFont(legend_font)
@@ -198,6 +199,9 @@ def draw(width, path):
         elif kind == "line":
             painter.drawRect(pya.QRectF(x, y - trunk_pixels / 2, swatch * 1.5, trunk_pixels))
             advance = swatch * 1.5
+        elif kind == "square":
+            painter.drawRect(pya.QRectF(x, y - stage_pixels / 2, stage_pixels, stage_pixels))
+            advance = stage_pixels
         elif kind == "dot":
             painter.drawEllipse(pya.QRectF(x, y - dot_pixels / 2, dot_pixels, dot_pixels))
             advance = dot_pixels
