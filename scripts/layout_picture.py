@@ -13,7 +13,7 @@ options = globals()
 # and the routed metal is kept pale, so that the clock trunk and the labels
 # stand out.
 styles = [
-    ("cells", 0xdde3ec, 0),
+    ("cells", 0xc6d1e2, 0),
     ("blockages", 0xf0a030, 5),
     ("power", 0xe8d8d8, 0),
     ("macros", 0xbcbcbc, 0),
