@@ -1256,6 +1256,31 @@ module atyrau_demod_tb;
   endtask
 
   // RESET RUNS
+  logic [31:0] status_before  [8];
+  logic [31:0] quality_before [8];
+
+  // After a core reset every channel reads its status and quality from before the reset, or
+  // ABORTED with CH_QUALITY 0. CH_QUALITY is loaded with CH_STATUS, so it never changes alone.
+  task automatic check_status_kept();
+    for (int c = 0; c < 8; c++) begin
+      queue_read(REG_CH_STATUS + 12'(4 * c));
+      queue_read(REG_CH_QUALITY + 12'(4 * c));
+    end
+    run_transfers();
+    for (int c = 0; c < 8; c++) begin
+      logic [31:0] status;
+      logic [31:0] quality;
+      status = xfer_rdata[2 * c];
+      quality = xfer_rdata[2 * c + 1];
+      if (status == status_before[c] && quality == quality_before[c])
+        continue;
+      if (status[31] && int'(status[30:28]) == RESULT_ABORTED && quality == 0)
+        continue;
+      fail($sformatf("channel %0d reads CH_STATUS %s CH_QUALITY %s after %s, %s %s before it", c, hex32(status),
+                     hex32(quality), test_name, hex32(status_before[c]), hex32(quality_before[c])));
+    end
+  endtask
+
   task automatic reset_scenario();
     int start;
     int release_index;
@@ -1264,6 +1289,19 @@ module atyrau_demod_tb;
     start = int'(meta_memory[1]);
     release_index = start + int'(meta_memory[2]);
     serve_until(start);
+    if (test_name == "reset_core") begin
+      for (int c = 0; c < 8; c++) begin
+        queue_read(REG_CH_STATUS + 12'(4 * c));
+        queue_read(REG_CH_QUALITY + 12'(4 * c));
+      end
+      run_transfers();
+      for (int c = 0; c < 8; c++) begin
+        status_before[c] = xfer_rdata[2 * c];
+        quality_before[c] = xfer_rdata[2 * c + 1];
+      end
+      if (!status_before[3][31] || quality_before[3] == 0)
+        fail("channel 3 has no frame status before the core reset, so the idle-channel case is not reached");
+    end
     if (test_name inside {"reset_core", "reset_bus"} && mac_check.open_count == 0)
       fail("no MAC frame is open when the reset is asserted, so the case does not reach mid-frame");
     $display("%s asserted at sample %0d with %0d MAC frames open", test_name, sample_index, mac_check.open_count);
@@ -1323,6 +1361,8 @@ module atyrau_demod_tb;
       expect_transfer(0, 0, '0, 0, "write in the first cycle after the reset");
       expect_transfer(1, 0, 32'hFF, 1, "CTRL read after the reset");
       expect_transfer(2, 0, ID_VALUE, 1, "ID read after the reset");
+      if (test_name == "reset_core")
+        check_status_kept();
     end
   endtask
 

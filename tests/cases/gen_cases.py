@@ -79,8 +79,13 @@ reset_core, reset_smp, reset_bus, phr_cut
     6 decodes a full PSDU block and seven PHRs wait, and the largest switch depth
     that the header decode latency allows for that load. That channel carries the
     shortest frame, 60 chips at RM3.
+    In reset_core, channel 3 has finished a short frame and is idle at the
+    reset, so its status and quality must read the same afterwards. In
+    reset_bus, channel 2 carries a longer frame whose second PSDU block is
+    being written to the output ring while hresetn is low.
     In phr_cut, channel 3 receives a frame whose PHR fails, then a frame that
-    the reset cuts inside its PHR.
+    the reset cuts inside its PHR. Channel 1 receives a frame whose PHR fails
+    and, after the reset, a good frame.
 search
     One word per channel: the number of preamble periods of its frame. A frame
     whose preamble is shorter than ceil(96/LANES) + 2 periods may be missed, and
@@ -111,6 +116,9 @@ WORKERS = 4
 # A quality value that differs between the two depends on timing that the model does not reproduce.
 PHR_DELAYS = (3, 56)
 SHORT_FRAMES = [(3, 8), (2, 8), (1, 4), (3, 12)]
+BURST_LENGTH = 80
+BURST_LEAD_US = 12
+BURST_PERIODS = 9
 
 # HEADER DECODE LATENCY
 # Worst-case terms of the specification's header decode latency table, in core cycles. A switch
@@ -304,15 +312,29 @@ def ahb():
     return run
 
 
-def _reset_mid_frame(name, seed, kind):
+def _reset_mid_frame(name, seed, kind, idle=None, burst=None, base_us=40):
     run = Run(name, seed)
-    first = [run.add(c, 3, 48, 40 + 9 * c) for c in range(CHANNELS)]
+    first = []
+    for c in range(CHANNELS):
+        if c == idle:
+            run.add(c, 3, 8, base_us + 9 * c)
+        elif c != burst:
+            first.append(run.add(c, 3, 48, base_us + 9 * c))
 
     # Every channel has sent its first block of bytes to the MAC and has more to come
     margin = expect.LINES_PER_CHIP * (expect.FIRST_BYTES_CHIPS + 40)
     reset = max(p.frame.first_block for p in first) + margin
     reset -= reset % 8
     run.events.append(expect.Event(kind, reset, RESET_CYCLES))
+
+    # The burst channel's second PSDU block ends BURST_LEAD_US before the reset, so the decoder
+    # is writing that block's bytes into the output ring while the reset is asserted.
+    if burst is not None:
+        markers = phy.frame_chips(bytes(BURST_LENGTH), 3, BURST_PERIODS)[1]
+        second_block = markers["psdu"] + 2 * phy.BLOCK * phy.CHIPS_PER_CODED_BIT[3]
+        start = reset / expect.LINES_PER_CHIP - BURST_LEAD_US - second_block
+        assert start > 0, f"{name}: the burst frame starts before the first line"
+        first.append(run.add(burst, 3, BURST_LENGTH, start, periods=BURST_PERIODS, ppm=0.0, fraction=0.0))
 
     restart = max(p.end_us() for p in first) + 30
     for c in range(CHANNELS):
@@ -322,7 +344,7 @@ def _reset_mid_frame(name, seed, kind):
 
 
 def reset_core():
-    return _reset_mid_frame("reset_core", 18, "reset_core")
+    return _reset_mid_frame("reset_core", 18, "reset_core", idle=3)
 
 
 def reset_smp():
@@ -359,7 +381,7 @@ def reset_smp():
 
 
 def reset_bus():
-    return _reset_mid_frame("reset_bus", 20, "reset_bus")
+    return _reset_mid_frame("reset_bus", 20, "reset_bus", burst=2, base_us=100)
 
 
 def phr_cut():
@@ -373,6 +395,11 @@ def phr_cut():
     reset -= reset % 8
     run.events.append(expect.Event("reset_smp", reset, RESET_CYCLES))
     run.min_lines = reset + 8 * 200
+
+    # Channel 1 leaves WAIT on a failed PHR with its chip count run down past the PHR, and its
+    # next frame, after the reset, must still end on its own last chip
+    run.add(1, 3, 3, 30, periods=9, corrupt_hcs=True)
+    run.add(1, 3, 8, reset / expect.LINES_PER_CHIP + 30, periods=9)
     run.meta = [reset, RESET_CYCLES]
     return run
 
@@ -543,9 +570,12 @@ def generate(build):
 
 
 def main():
-    # Every run has its own seeds, so the runs are built in parallel
-    with multiprocessing.Pool(min(WORKERS, len(RUNS))) as pool:
-        for line in pool.map(generate, RUNS):
+    # Every run has its own seeds, so the runs are built in parallel, all of them or those named
+    chosen = [run for run in RUNS if run.__name__ in sys.argv[1:]] if len(sys.argv) > 1 else RUNS
+    if len(chosen) != len(sys.argv[1:]) and len(sys.argv) > 1:
+        sys.exit(f"unknown run among {sys.argv[1:]}")
+    with multiprocessing.Pool(min(WORKERS, len(chosen))) as pool:
+        for line in pool.map(generate, chosen):
             print(line)
 
 
