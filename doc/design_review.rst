@@ -124,6 +124,37 @@ plan added cases C1 to C3.
        transfers. After hresetn ends the close transfer is sent for each channel that was
        open, and the ABORTED status is sent again.
      - Bench run ``reset_bus``.
+   * - M1
+     - Surviving mutant: the read select of u_cb0 held on (``~rd_en`` stuck at 0 in
+       sram_512x32.sv), so the macro reads cb_rd_addr in every cycle.
+     - none
+     - None, the mutant is equivalent at the ports. cb_rd_addr is registered in every cycle,
+       and in the cycle after a requested read both versions read the same address, so the
+       word registered in the wrapper is the same. chip_buffer passes ring_soft on in every
+       cycle, but frame control loads it into cmd_soft only when ring_command[2].valid, three
+       cycles after read_valid, which is exactly the word of a requested read. The extra reads
+       change only words that nothing loads. No test can tell the two apart at the ports.
+     - ``signoff run signoff/atyrau_demod.toml --only mutants`` at commit dad7079, where it
+       stays a survivor because the proof cuts the macro.
+   * - M2
+     - Surviving mutant: u_pm.u_wr_mask_buffer.out[2] stuck at 1 at pin wmask0 of u_pm.u_sram.
+     - none
+     - None, the mutant changes no net. viterbi.sv drives pm_wr_mask with the constant 4'hF,
+       so the buffer output is already 1 in every cycle. The proof cannot see through the
+       buf_8 instance of sram_pin_buffer, which it cuts out.
+     - As M1.
+   * - M3
+     - Surviving mutant: ``!bus_down`` stuck at 1 in the store condition of out_fifo channel 2,
+       so a byte that arrives during a bus reset is written to the ring RAM.
+     - none
+     - None, the mutant is equivalent at the ports. Only ram_wr_en is affected. The write
+       pointer, frame state and queue logic keep the unmutated condition, so the pointer does
+       not advance and the frame is aborted as before. The store still needs ring_room, so
+       the byte lands in a free slot at the write pointer, and that slot is written again by
+       the next byte stored for channel 2 before the read pointer can reach it. The bench
+       run ``reset_bus`` now writes a PSDU block of channel 2 while hresetn is low and sees
+       the mutant pass.
+     - As M1.
 
 Changes since the review
 ------------------------

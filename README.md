@@ -32,7 +32,7 @@ what is still open.
 | Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload |
 | Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame; 49 after a late header | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff --only mutants` at commit 9f33971 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run signoff/atyrau_demod.toml --only mutants` at commit dad7079 (RTL of 9f33971) |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches | `signoff --only coverage` at commit 9f33971 |
 
 Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
@@ -71,11 +71,20 @@ Known weaknesses, found by reasoning or by probes and not fixed:
 - A sample-clock reset while a channel waits for its header result posts no status, and the
   late header result leaves the decoder with that channel's frame open until its next
   header. The specification does not define a status for this case, and no test covers it.
-- Eight mutants survive: two are equivalent at the ports but unproved (an SRAM read enable
-  held on, one write-mask bit of a mask tied high), one changes a reset value that is always
-  overwritten, one delays the decoder by up to one traceback at a block boundary, and four in
-  control logic change only states that no run reaches (a core reset with a channel idle, a
-  FIFO write during a bus reset, a channel returning to search).
+- Six mutants survive `signoff run signoff/atyrau_demod.toml --only mutants` at commit
+  dad7079, four of 30 over all modules and two of 20 in control. Three are equivalent at the
+  ports but unproved, and doc/design_review.rst (M1 to M3) gives the argument for each: the
+  read select of u_cb0 held on, one bit of the constant u_pm write mask tied high, and a byte
+  written to a free output-ring slot during a bus reset, which is written again before it
+  is read. One changes the reset value of a soft-demapper valid that is overwritten before
+  it is used, and one delays the Viterbi scheduler by up to one traceback at a block
+  boundary. The last reads the chip ring only at slot_cycle 5, so the ring drains at one
+  chip a slot instead of two and a two-chip slot in mid-frame leaves one chip more in the
+  ring. That delays a frame's end and its return to search by about half the ring depth in
+  chip periods but changes no byte or status, and the specification sets no bound on that
+  delay for a test to hold.
+  The core reset with a channel idle (CH_QUALITY loaded without its status) and the failed
+  PHR that leaves a stale chip count are now caught by the runs reset_core and phr_cut.
 - Icarus 13 refuses the unpacked array parameters in corr_bank.sv and corr_cordic.sv and
   stops on the struct arrays of frame_ctrl.sv, so scripts/xprop_sim.py simulates the RTL as
   Yosys elaborates it, in Icarus.
