@@ -93,8 +93,9 @@ phr_wait
     and channel 4 a frame whose header fails. The second reset comes while
     channel 0 waits for its next header result, again behind a block of channel
     6, and while channels 1 and 4 are inside their next PHRs, so those two
-    frames have no record. Channel 5 receives a frame whose header fails well
-    before the first load and, after the first reset, a good frame.
+    frames have no record. Channel 1 then receives a good frame. Channel 5
+    receives a frame whose header fails well before the first load and, after
+    the first reset, a good frame.
 search
     One word per channel: the number of preamble periods of its frame. A frame
     whose preamble is shorter than ceil(96/LANES) + 2 periods may be missed, and
@@ -455,6 +456,10 @@ def phr_wait():
     assert failed.frame.psdu_start + expect.LINES_PER_CHIP * 100 < load.frame.psdu_start
     good = run.add(5, 3, 8, first_reset / expect.LINES_PER_CHIP + 30, periods=9)
     assert good.frame.end + expect.LINES_PER_CHIP * 50 < run.on(4)[0].frame.psdu_start
+
+    # Channel 1 left WAIT at the first reset with its chip count run down past the PHR, and its cut
+    # frame never reached its PHR end, so this frame must still end on its own last chip
+    run.add(1, 3, 8, run.on(1)[-1].end_us() + 30, periods=9)
 
     settled = expect.LINES_PER_CHIP * expect.SETTLE_CHIPS
     before = [sum(1 for p in run.on(c) if expect.reported(p.frame, run.events) and p.frame.end + settled < second_reset)
