@@ -134,8 +134,8 @@ plan added cases C1 to C3.
        cycle, but frame control loads it into cmd_soft only when ring_command[2].valid, three
        cycles after read_valid, which is exactly the word of a requested read. The extra reads
        change only words that nothing loads. No test can tell the two apart at the ports.
-     - ``signoff run signoff/atyrau_demod.toml --only mutants`` at commit dad7079, where it
-       stays a survivor because the proof cuts the macro.
+     - ``signoff run signoff/atyrau_demod.toml --only mutants,coverage`` at commit 8aee552,
+       where it stays a survivor because the proof cuts the macro.
    * - M2
      - Surviving mutant: u_pm.u_wr_mask_buffer.out[2] stuck at 1 at pin wmask0 of u_pm.u_sram.
      - none

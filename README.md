@@ -32,8 +32,8 @@ what is still open.
 | Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload |
 | Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame; 49 after a late header | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run signoff/atyrau_demod.toml --only mutants` at commit dad7079 (RTL of 9f33971) |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches | `signoff --only coverage` at commit 9f33971 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run signoff/atyrau_demod.toml --only mutants,coverage` at commit 8aee552 |
+| Coverage | 90% of lines and branches | 99.4% of lines (2,084 of 2,097), 98.2% of branches (797 of 812) | `signoff run signoff/atyrau_demod.toml --only mutants,coverage` at commit 8aee552 |
 
 Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
 read paths, the SRAM clock advance) are estimates.
@@ -71,20 +71,22 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   32 chips later. The frame is lost only if that period holds the SFD, which needs a
   detection in the sixth pass or later of an 8-period preamble. The receiver model detects in
   the second or third pass at the bench's SNR, and no bench run has the case.
-- Six mutants survive `signoff run signoff/atyrau_demod.toml --only mutants` at commit
-  dad7079, four of 30 over all modules and two of 20 in control. Three are equivalent at the
-  ports but unproved, and doc/design_review.rst (M1 to M3) gives the argument for each: the
-  read select of u_cb0 held on, one bit of the constant u_pm write mask tied high, and a byte
-  written to a free output-ring slot during a bus reset, which is written again before it
-  is read. One changes the reset value of a soft-demapper valid that is overwritten before
-  it is used, and one delays the Viterbi scheduler by up to one traceback at a block
-  boundary. The last reads the chip ring only at slot_cycle 5, so the ring drains at one
-  chip a slot instead of two and a two-chip slot in mid-frame leaves one chip more in the
-  ring. That delays a frame's end and its return to search by about half the ring depth in
-  chip periods but changes no byte or status, and the specification sets no bound on that
+- Six mutants survive `signoff run signoff/atyrau_demod.toml --only mutants,coverage` at
+  commit 8aee552, four of 30 over all modules and two of 20 in control. Three are equivalent
+  at the ports but unproved, and doc/design_review.rst (M1 to M3) gives the argument for
+  each: the read select of u_cb0 held on, one bit of the constant u_pm write mask tied high,
+  and a byte written to a free output-ring slot during a bus reset, which is written again
+  before it is read. One changes the reset value of a soft-demapper valid that is
+  overwritten before it is used, and one delays the Viterbi scheduler by up to one traceback
+  at a block boundary. The last reads the chip ring only at slot_cycle 5, so the ring drains
+  at one chip a slot instead of two and a two-chip slot in mid-frame leaves one chip more in
+  the ring. That delays a frame's end and its return to search by about half the ring depth
+  in chip periods but changes no byte or status, and the specification sets no bound on that
   delay for a test to hold.
-  The core reset with a channel idle (CH_QUALITY loaded without its status) and the failed
-  PHR that leaves a stale chip count are now caught by the runs reset_core and phr_wait.
+  A core reset with a channel idle (CH_QUALITY loaded without its status) is caught by run
+  reset_core. A chip count left run down in WAIT is caught by run phr_wait, in which channel
+  1 receives a good frame after a frame aborted while it waited for its header result (the
+  draw puts that mutant on channel 1 alone).
 - Icarus 13 refuses the unpacked array parameters in corr_bank.sv and corr_cordic.sv and
   stops on the struct arrays of frame_ctrl.sv, so scripts/xprop_sim.py simulates the RTL as
   Yosys elaborates it, in Icarus.
