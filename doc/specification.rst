@@ -1092,9 +1092,10 @@ pair, in both modes and at the three corners.
   1.9 to 2.4 ns in a gate tap, a gate and two levels below the gate, so the tree below each
   column is built to a budget of its own. Every register sits exactly two cells below its
   column: a tap, then a clock gate or a leaf buffer that drives it directly. The gates of
-  the netlist are copied by place into groups of at most 12 registers (sdlclkp_4), leaf
-  buffers (clkbuf_8) take at most 16 ungated sinks, and each tap (clkbuf_16) drives at
-  most 12 gates and leaves. The budget at ss_100C_1v60 is:
+  the netlist are copied by place into groups of at most 12 registers within 120 um
+  (sdlclkp_4), leaf buffers (clkbuf_8) take at most 16 ungated sinks within 120 um, and each
+  tap (clkbuf_16) drives at most 24 gates and leaves within 600 um. The taps are split by x
+  into 14 columns of equal count. The budget at ss_100C_1v60 is:
 
   .. list-table::
      :header-rows: 1
@@ -1103,33 +1104,43 @@ pair, in both modes and at the three corners.
        - Cells
        - Budget (ns)
        - Arrival (ns)
-     * - root mux and root inverter
-       - mux2_4, clkinv_16
-       - 0.60
-       - 0.60
-     * - west trunk and central spine
-       - two clkinv_16
-       - 0.90
-       - 1.50
-     * - column buffer and column net
+     * - root mux
+       - mux2_8
+       - 0.40
+       - 0.40
+     * - west trunk, about 1 mm
+       - clkinv_16
+       - 0.35
+       - 0.75
+     * - central spine to the centre, about 1.5 mm
        - clkinv_16
        - 0.50
-       - 2.00
+       - 1.25
+     * - spine halves to the columns
+       - clkinv_16
+       - 0.55
+       - 1.80
+     * - column buffer and column net
+       - clkinv_16
+       - 0.55
+       - 2.35
      * - tap and its net
        - clkbuf_16
        - 0.45
-       - 2.45
+       - 2.80
      * - clock gate or leaf buffer and its net
        - sdlclkp_4 or clkbuf_8
-       - 0.45
-       - 2.90
+       - 0.50
+       - 3.30
      * - balance and margin
        -
-       - 0.60
+       - 0.20
        - 3.50
 
-  That leaves 1.5 ns below a column for a gated branch, of which 0.9 ns is used and the
-  rest covers the balance buffers that bring early taps to the latest. Trunk wires take the
+  That leaves about 1.5 ns below a column's input for a gated branch, where R06 spent 1.9
+  to 2.4 ns below its gate tap alone. The balance buffers that bring early taps to the
+  latest have only 0.2 ns of room, so registers far from the spine (the SRAM faces of the
+  outer rows) set the largest insertion. Trunk wires take the
   default rule on met3 and met4, because the detailed router left eight nets in pieces under
   a double-width, double-spacing rule (run R07). clk_smp reaches only sample_capture,
   so its root gets a chain of clock buffers (not delay cells, so that it tracks the other

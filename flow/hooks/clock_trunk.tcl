@@ -60,17 +60,20 @@ proc sink_xy {iterm} {
 
 # CLUSTERS
 # Items are {payload x y}. The list is halved along the longer side of its
-# extent at the median until no part holds more than size items, which gives
-# compact groups of between half the size and the size.
-proc clusters {items size} {
-  if {[llength $items] <= $size} { return [list $items] }
+# extent at the median until every part holds at most size items and spans at
+# most span database units, which gives compact groups.
+proc clusters {items size span} {
+  if {[llength $items] <= 1} { return [list $items] }
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && max($width, $height) <= $span} {
+    return [list $items]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 $half-1] $size] [clusters [lrange $sorted $half end] $size]]
+  return [concat [clusters [lrange $sorted 0 $half-1] $size $span] [clusters [lrange $sorted $half end] $size $span]]
 }
 
 proc centroid {items} {
@@ -106,13 +109,17 @@ proc located {iterms} {
 # Every register sits two cells below its column or bus trunk net: a tap that
 # serves a region, then either a clock gate or a leaf buffer that drives its
 # registers directly. The gates of the netlist are copied into local groups
-# so that none drives more than gate_share registers, and the copies use the
-# four-drive gate. Ungated registers and SRAM clock pins take leaf buffers of
-# leaf_share. The gate and leaf drivers are then grouped by place into taps of
-# tap_share.
+# so that none drives more than gate_share registers within sink_span, and
+# the copies use the four-drive gate. Ungated registers and SRAM clock pins
+# take leaf buffers of leaf_share. The gate and leaf drivers are then grouped
+# by place into taps of tap_share within tap_span. Groups that reach across
+# an SRAM or between two macros made the slowest branches (a leaf over two
+# SRAM clock pins took 0.87 ns at ss), so a group is split by its span too.
 set ::gate_share 12
 set ::leaf_share 16
-set ::tap_share 12
+set ::tap_share 24
+set ::sink_span [expr {120 * $dbu}]
+set ::tap_span [expr {600 * $dbu}]
 set ::gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set ::leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set ::tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -126,7 +133,7 @@ proc split_gates {root_net} {
     set inst [$iterm getInst]
     if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
-    set groups [clusters [located [clock_loads $gated]] $::gate_share]
+    set groups [clusters [located [clock_loads $gated]] $::gate_share $::sink_span]
     $inst swapMaster $::gate_master
     lassign [centroid [lindex $groups 0]] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -154,7 +161,7 @@ proc build_leaves_and_taps {tree root_net gate_pins} {
   }
   set drivers $gate_pins
   set index 0
-  foreach group [clusters [located $others] $::leaf_share] {
+  foreach group [clusters [located $others] $::leaf_share $::sink_span] {
     set leaf [add_clock_driver $::leaf_master ${tree}_leaf_$index A X $group]
     [$leaf findITerm A] connect $root_net
     lappend drivers [$leaf findITerm A]
@@ -162,11 +169,11 @@ proc build_leaves_and_taps {tree root_net gate_pins} {
   }
   set taps {}
   set index 0
-  foreach group [clusters [located $drivers] $::tap_share] {
+  foreach group [clusters [located $drivers] $::tap_share $::tap_span] {
     lappend taps [add_clock_driver $::tap_master ${tree}_tap_$index A X $group]
     incr index
   }
-  puts "clock tree $tree: $index taps, [llength $gate_pins] gates, [llength [clusters [located $others] $::leaf_share]] leaf buffers"
+  puts "clock tree $tree: $index taps, [llength $gate_pins] gates, [llength [clusters [located $others] $::leaf_share $::sink_span]] leaf buffers"
   return $taps
 }
 
@@ -175,10 +182,11 @@ set trunk_nets {}
 # CORE TRUNK
 # A root buffer beside the mux drives the trunk up the west side, and a corner
 # buffer there drives it east along the middle of the central band to two
-# spine buffers at its centre. Each spine buffer drives half of the column
-# buffers, and each column buffer the taps nearest to it. Every stage drives
-# about a millimetre of wire, which keeps its slew near 0.3 ns at the slow
-# corner.
+# spine buffers at its centre. The taps are taken in order of x and split
+# into columns of equal count, since most of them crowd the middle of the
+# band, and each column buffer stands on the spine at the median x of its
+# taps. Equal columns took the median register insertion from 3.62 to 3.36 ns
+# at ss on placement parasitics, against columns of equal width.
 set core_mux [$block findInst u_core_clock_mux.u_mux]
 set core_root_net [[$core_mux findITerm X] getNet]
 lassign [$core_mux getLocation] mux_x mux_y
@@ -194,27 +202,19 @@ set spine_west [add_trunk_buffer core_clock_spine_west [expr {$centre_x - 10 * $
 set spine_east [add_trunk_buffer core_clock_spine_east [expr {$centre_x + 10 * $dbu}] $spine_y $corner]
 lappend trunk_nets $root $corner $spine_west $spine_east
 
-set columns 7
-set column_width [expr {([$core xMax] - [$core xMin]) / double($columns)}]
-set column_nets {}
+set columns 14
+set ordered [lsort -integer -index 1 [lmap tap $core_taps { list $tap [lindex [$tap getLocation] 0] }]]
+set count [llength $ordered]
 for {set column 0} {$column < $columns} {incr column} {
-  set x [expr {[$core xMin] + ($column + 0.5) * $column_width}]
+  set group [lrange $ordered [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
+  if {![llength $group]} continue
+  set x [lindex $group [expr {[llength $group] / 2}] 1]
   set spine [expr {$x < $centre_x ? $spine_west : $spine_east}]
-  lappend column_nets [list [add_trunk_buffer core_clock_column_$column $x $spine_y $spine] $x]
-}
-foreach tap $core_taps {
-  lassign [$tap getLocation] x y
-  set nearest [lindex [lsort -real -index 1 [lmap entry $column_nets { list [lindex $entry 0] [expr {abs([lindex $entry 1] - $x)}] }]] 0 0]
-  [$tap findITerm A] connect $nearest
-}
-foreach entry $column_nets {
-  set net [lindex $entry 0]
-  if {[llength [clock_loads $net]]} {
-    lappend trunk_nets $net
-  } else {
-    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
-    odb::dbNet_destroy $net
+  set net [add_trunk_buffer core_clock_column_$column $x $spine_y $spine]
+  foreach entry $group {
+    [[lindex $entry 0] findITerm A] connect $net
   }
+  lappend trunk_nets $net
 }
 
 # BUS TRUNK

@@ -202,6 +202,7 @@ foreach inst [$block getInsts] {
 # Late pins move up the tree to the lowest net that leaves room for one
 # buffer of their own.
 set leads {}
+set moves {}
 foreach entry $sram_pins {
   lassign $entry inst port flops
   set name [$inst getName]/clk$port
@@ -223,10 +224,18 @@ foreach entry $sram_pins {
     puts [format "%s: %.3f ns, no net early enough for %.3f ns" $name $arrival $target]
     continue
   }
+  lappend moves [list $iterm $chosen $leaf]
+}
+
+# The moves are made once every pin has been timed, since the timer's
+# parasitics go stale as soon as the netlist changes (EST-0104).
+foreach move $moves {
+  lassign $move iterm chosen leaf
   $iterm disconnect
   $iterm connect $chosen
   remove_empty_branch $leaf
 }
+estimate_parasitics -placement
 
 # Small buffers in series, one per round, until every pin sits inside its
 # window. A buffer that makes a pin late is taken out again, and that pin is
