@@ -230,3 +230,56 @@ Where requests meet
      - the frame completes, no new search starts
    * - Two channels hold data for the MAC
      - round-robin, one byte each in turn
+
+Collisions at one register, ring or reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the cases where the bus, the core and the MAC reach the same register or ring
+in one cycle, and where one domain is reset while the others run. Each row gives what is
+seen at the ports and registers. A row that says the order is free means that either
+outcome may be seen and software must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A read of CTRL, IRQ_STATUS or IRQ_ENABLE whose address phase falls in the data
+       phase of a write to the same register
+     - the read returns the register's value after the write (for IRQ_STATUS, with the
+       bits written as 1 cleared and any bit set in that cycle set)
+   * - A read of IRQ_STATUS whose address phase falls in the hclk cycle in which a frame
+       end sets a bit
+     - the read already returns the new bit
+   * - The status of a frame and the last byte of that frame at the MAC port
+     - the order is free. With mac_ready low the status and its IRQ_STATUS bit can arrive
+       before the frame's last byte leaves the port, so the interrupt never marks the end
+       of the byte stream. The transfer with mac_eof high does
+   * - mac_ready low while the core keeps writing a channel
+     - the channel's ring holds 128 bytes, counting the byte held at the port. The byte
+       that finds the ring full ends the frame as for a full ring above (OVERFLOW, a close
+       transfer after the stored bytes), and later frames of that channel are dropped
+       whole with OVERFLOW until the ring has room and fewer than two frame ends wait.
+       Other channels fill and overflow on their own
+   * - A byte reaches a full ring in the core cycle that begins at the hclk edge on
+       which the MAC takes a byte of the same channel
+     - the place that the transfer frees is seen by the core one core cycle later, so the
+       byte still finds the ring full and its frame overflows
+   * - rst_smp_n alone
+     - smp_valid is ignored during the reset, and the first sample taken is the one at
+       the fourth clk_smp edge after rst_smp_n rises. No sample is taken twice or
+       invented. The bus and the MAC port keep working, and frames on the air end as the
+       specification's Resets section states
+   * - rst_core_n alone
+     - the bus keeps working and the registers keep their values. Frames in flight end
+       with ABORTED, and an open frame at the MAC port is closed by a close transfer, which
+       can go out during the reset. A byte already held at the port stays valid until the
+       MAC takes it
+   * - hresetn alone
+     - no transfer is taken while hresetn is low, and a transfer in the first cycle after
+       it rises is taken. mac_valid is low during the reset and a held transfer is dropped.
+       After release every channel whose frame was open at the MAC port first gets a close
+       transfer, and its CH_STATUS reads ABORTED. Samples keep being received through the
+       reset, and the frames that the core aborts are those the specification's Resets
+       section lists
