@@ -16,7 +16,7 @@ FILL_LAYERS := $(BUILD_DIR)/klayout/sky130hd_fill.lyt
 ORFS = $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) SRAM_VIEWS=$(VIEWS) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: views synth floorplan globalplace place cts globalroute route final eco handoff signoff
+.PHONY: views synth floorplan globalplace place cts globalroute route final eco handoff handoff-views hold-document integration-tables signoff
 .PHONY: ci ci-flow check-floorplan test-floorplan-check early own-checks test-own-checks clean
 
 # STAGE RUNNER
@@ -113,19 +113,65 @@ eco: final
 	[ -f $(STAMPS)/eco ]
 
 # HAND-OFF VIEWS
-# Liberty is written one corner to a session, because a session with several
-# corners gives the fast view the slow clock-to-output. SPEF is extracted for
-# each corner, and the SDC of both modes is written after the tree.
-HANDOFF := $(BUILD_DIR)/handoff
-HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# The views are built from the ECO's database, one openroad session for each
+# corner and mode, the three corners side by side on one thread each. They are
+# built again when a script, the constraints, the SRAM views or the database
+# change, and every view must read back before the stamp is written.
+# HANDOFF_FROM=DIR builds them from another run's 7_eco.odb and 7_eco.gds.
+HANDOFF         := $(BUILD_DIR)/handoff
+HANDOFF_FROM    ?= $(RESULTS)
+HANDOFF_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SCRIPTS  = flow/handoff.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc scripts/handoff_readback.py
+HANDOFF_ENV      = RESULTS_DIR=$(HANDOFF_FROM) HANDOFF=$(HANDOFF) SRAM_VIEWS=$(VIEWS)
 
 handoff: eco
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/7_eco.gds $(HANDOFF)/atyrau_demod.gds
-	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
-	  env $(ECO_ENV) HANDOFF=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	    openroad -exit -no_splash -threads $(NUM_CORES) flow/handoff.tcl > $(HANDOFF)/$$mode.$$corner.log 2>&1 || exit 1; \
-	done; done
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@mkdir -p $(STAMPS)
+	@hash=$$( { sha256sum $(HANDOFF_SCRIPTS) $(VIEWS)/*.lib $(VIEWS)/*.lef; \
+	  ls -l --time-style=+%s $(HANDOFF_FROM)/7_eco.odb $(HANDOFF_FROM)/7_eco.gds; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(STAMPS)/handoff ] && [ "$$(cat $(STAMPS)/handoff)" = "$$hash" ] && [ -f $(HANDOFF)/check/readback.txt ]; then \
+	  echo "handoff: inputs unchanged, kept $(HANDOFF)"; \
+	else \
+	  rm -rf $(HANDOFF) $(STAMPS)/handoff; mkdir -p $(HANDOFF); start=$$(date +%s); \
+	  cp $(HANDOFF_FROM)/7_eco.gds $(HANDOFF)/atyrau_demod.gds; \
+	  pids=""; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    ( for mode in func shift; do \
+	        env $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	          openroad -exit -no_splash -threads 1 flow/handoff.tcl > $(HANDOFF)/$$mode.$$corner.log 2>&1 || \
+	          { echo "handoff: $$mode at $$corner failed, see $(HANDOFF)/$$mode.$$corner.log"; exit 1; }; \
+	      done ) & pids="$$pids $$!"; \
+	  done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  echo "handoff: views written in $$(( $$(date +%s) - start )) s"; \
+	  [ $$status = 0 ] && python3 scripts/handoff_readback.py --views $(HANDOFF) --sram-views $(VIEWS) \
+	    > $(HANDOFF)/check/readback.log 2>&1; \
+	  grep '^readback:' $(HANDOFF)/check/readback.log; \
+	  [ -f $(HANDOFF)/check/readback.txt ] && echo "$$hash" > $(STAMPS)/handoff; \
+	  echo "handoff: done in $$(( $$(date +%s) - start )) s"; \
+	fi; \
+	[ -f $(STAMPS)/handoff ]
+
+# HOLD DOCUMENT
+# The hold report by domain pair and corner, from the own hold script on the
+# hand-off parasitics and sign-off's figures for the same database. RUN names
+# the run in the document.
+RUN ?=
+
+hold-document: handoff
+	@[ -n "$(RUN)" ] || { echo "hold-document: name the run that built the database, RUN=Rnn"; exit 1; }
+	python3 scripts/hold_document.py --odb $(HANDOFF_FROM)/7_eco.odb --sram-views $(VIEWS) \
+	  --spef '$(HANDOFF)/atyrau_demod_{corner}.spef' --signoff-report $(SIGNOFF_OUT)/report.json \
+	  --run $(RUN) --work $(HANDOFF)/check/hold --out $(HANDOFF)/hold_report.rst
+
+# The pin, supply-pin and clock-insertion tables of doc/integration.rst, which
+# are committed with the run named by RUN.
+integration-tables: handoff
+	@[ -n "$(RUN)" ] || { echo "integration-tables: name the run that built the database, RUN=Rnn"; exit 1; }
+	openroad -python -exit scripts/integration_tables.py --odb $(HANDOFF_FROM)/7_eco.odb \
+	  --figures $(HANDOFF)/check --run $(RUN) --out-dir doc/generated
 
 # SIGN-OFF
 # The signoff command judges the ECO's database and GDS; the project's own checks follow,
