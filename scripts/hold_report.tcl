@@ -6,6 +6,8 @@ set modes {func shift}
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set trees {clk_core clk_smp hclk}
 set buffer_budget 0.08
+# Hold uncertainty of the constraints, at flops and ports and at SRAM pins
+set hold_margin {flops 0.05 sram 0.20}
 set timeout [expr { [info exists ::env(TIMEOUT)] ? $::env(TIMEOUT) : 3600 }]
 
 proc fail { message } {
@@ -113,10 +115,16 @@ if { [info exists ::env(HOLD_MODE)] } {
     mac_out {mac_data[*] mac_channel[*] mac_sof mac_eof mac_valid mac_irq}
     scan_out {scan_out[*]}
   }
+  # A macro's pins form a group of their own in their tree (clk_core/sram),
+  # which launches from its clock pin and captures at its inputs.
   set group_of {}
   foreach tree $trees {
     foreach pin [concat [dict get $tree_pins $tree clock_pins] [dict get $tree_pins $tree data_pins]] {
-      dict set group_of [get_full_name $pin] $tree
+      set group $tree
+      if { [string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]] } {
+        set group $tree/sram
+      }
+      dict set group_of [get_full_name $pin] $group
     }
   }
   foreach {group ports} [concat $input_groups $output_groups] {
@@ -158,7 +166,7 @@ if { [info exists ::env(HOLD_MODE)] } {
       if { $path in {"" NULL} || [$path slack] > 1e-6 } {
         continue
       }
-      note [launch_of $path] $tree [$path slack] [get_full_name $pin]
+      note [launch_of $path] [dict get $group_of [get_full_name $pin]] [$path slack] [get_full_name $pin]
     }
   }
   foreach path_end [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 10000 -endpoint_path_count 1] {
@@ -174,7 +182,8 @@ if { [info exists ::env(HOLD_MODE)] } {
       set ends [find_timing_paths -path_delay min -from [get_ports $ports] \
                   -to [dict get $tree_pins $tree data_pins] -group_path_count 1]
       foreach path_end $ends {
-        note $group $tree [$path_end slack] [get_full_name [$path_end pin]]
+        set pin [get_full_name [$path_end pin]]
+        note $group [dict get $group_of $pin] [$path_end slack] $pin
       }
     }
   }
@@ -183,9 +192,10 @@ if { [info exists ::env(HOLD_MODE)] } {
   foreach key [lsort [dict keys $worst]] {
     lassign $key launch capture
     lassign [dict get $worst $key] slack endpoint
-    puts $rows "pair,$mode,$corner,$launch,$capture,[ns $slack],$endpoint"
+    set margin [dict get $hold_margin [expr { [string match */sram $capture] ? {sram} : {flops} }]]
+    puts $rows "pair,$mode,$corner,$launch,$capture,[ns $slack],$endpoint,$margin"
   }
-  puts $rows "all,$mode,$corner,all,all,[ns [sta::worst_slack_cmd min]],"
+  puts $rows "all,$mode,$corner,all,all,[ns [sta::worst_slack_cmd min]],,"
 
   # HOLD BUFFERS BY PAIR
   # A buffer counts under the pair of the endpoint with the least hold slack
@@ -300,7 +310,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # MERGE
 set table [open $output/hold_report.csv w]
-puts $table "mode,corner,launch,capture,worst_hold_ns,endpoint"
+puts $table "mode,corner,launch,capture,worst_hold_ns,endpoint,margin_ns"
 set tt_worst ""
 set totals 0
 set buffer_area {}
@@ -323,9 +333,12 @@ foreach mode $modes {
         }
         buffer {
           lassign $fields - - - launch capture area
-          dict set buffer_area "$mode $corner" "$launch $capture" \
-            [expr { [dict exists $buffer_area "$mode $corner" "$launch $capture"] ?
-                    [dict get $buffer_area "$mode $corner" "$launch $capture"] + $area : $area }]
+          set key [list "$mode $corner" "$launch $capture"]
+          if { ![dict exists $buffer_area {*}$key] } {
+            dict set buffer_area {*}$key {0.0 0}
+          }
+          lassign [dict get $buffer_area {*}$key] sum count
+          dict set buffer_area {*}$key [list [expr { $sum + $area }] [incr count]]
         }
         context {
           dict set context [lindex $fields 3] 1
@@ -343,14 +356,15 @@ foreach mode $modes {
 close $table
 
 set buffers [open $output/hold_buffers.csv w]
-puts $buffers "mode,corner,launch,capture,area_um2,share_of_cell_area"
+puts $buffers "mode,corner,launch,capture,count,area_um2,share_of_cell_area"
 set buffer_total 0.0
 dict for {key pairs} $buffer_area {
   lassign $key mode corner
   set sum 0.0
-  dict for {pair area} $pairs {
+  dict for {pair figures} $pairs {
     lassign $pair launch capture
-    puts $buffers "$mode,$corner,$launch,$capture,[format %.1f $area],[format %.4f [expr { $area / $cell_area }]]"
+    lassign $figures area count
+    puts $buffers "$mode,$corner,$launch,$capture,$count,[format %.1f $area],[format %.4f [expr { $area / $cell_area }]]"
     set sum [expr { $sum + $area }]
   }
   set buffer_total [expr { max($buffer_total, $sum) }]
@@ -365,6 +379,10 @@ if { $tt_worst eq "" || $totals != [llength $modes] * [llength $corners] } {
   fail "only $totals of [expr { [llength $modes] * [llength $corners] }] sessions gave a worst hold figure"
 }
 set share [expr { $buffer_total / $cell_area }]
+set summary [open $output/hold_summary.csv w]
+puts $summary "cell_area_um2,hold_buffers,hold_buffer_area_um2,share,budget"
+puts $summary "[format %.1f $cell_area],$hold_count,[format %.1f $buffer_total],[format %.4f $share],$buffer_budget"
+close $summary
 set figures "tt hold $tt_worst ns, $hold_count hold buffers [format %.0f $buffer_total] um2 = [format %.2f [expr { 100 * $share }]]% of [format %.0f $cell_area] um2, [join [dict keys $context] {, }] (table $output/hold_report.csv)"
 if { $tt_worst < 0 } {
   fail "negative hold at tt_025C_1v80, $figures"
