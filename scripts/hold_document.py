@@ -172,7 +172,9 @@ def main():
             figures = pairs[key]
             row = [section(key[1:], mode), f"{key[1]} to {key[2]}"]
             margins = {figure[2] for figure in figures.values()}
-            row.append(", ".join(sorted(margins)) if margins else "")
+            if not margins:
+                margins = {"0.20" if key[2].endswith("/sram") else "0.05"}
+            row.append(", ".join(sorted(margins)))
             for corner in CORNERS:
                 if corner in figures:
                     slack, endpoint, _ = figures[corner]

@@ -188,6 +188,26 @@ if { [info exists ::env(HOLD_MODE)] } {
     }
   }
 
+  # A crossing between trees is beaten at every endpoint by the paths within
+  # the capturing tree, so each pair of trees also gets its exact worst path,
+  # from the register clock pins of one tree to the data pins of the other.
+  foreach launch $trees {
+    set launch_pins {}
+    foreach pin [dict get $tree_pins $launch clock_pins] {
+      if { [dict get $group_of [get_full_name $pin]] eq $launch } {
+        lappend launch_pins $pin
+      }
+    }
+    foreach capture $trees {
+      set ends [find_timing_paths -path_delay min -from $launch_pins \
+                  -to [dict get $tree_pins $capture data_pins] -group_path_count 1]
+      foreach path_end $ends {
+        set pin [get_full_name [$path_end pin]]
+        note $launch [dict get $group_of $pin] [$path_end slack] $pin
+      }
+    }
+  }
+
   set rows [open $output/$mode.$corner.rows w]
   foreach key [lsort [dict keys $worst]] {
     lassign $key launch capture
