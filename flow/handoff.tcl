@@ -100,10 +100,30 @@ close $sdc
 puts "handoff: $resolved port delays resolved in atyrau_demod_${mode}_$corner.sdc"
 
 # FIGURES FOR THE READ-BACK
-proc worst_slack {side args} {
-  set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
-  if {![llength $ends]} { return none }
-  return [format %.4f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+# An input that reaches no load, or that case analysis holds, reads minus its
+# own delay as slack, so those ports are left out here and in the read-back.
+set skipped_ports {}
+foreach line $lines {
+  if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]} $line -> port]} {
+    lappend skipped_ports $port
+  }
+}
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend skipped_ports [get_full_name $port]
+  }
+}
+proc port_slack {ports side} {
+  set worst ""
+  foreach port $ports {
+    if {[get_full_name $port] in $::skipped_ports} continue
+    set slack [get_property $port slack_$side]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.4f $worst]}]
 }
 set figures [open $check/$mode.$corner.figures w]
 with_output_to_variable annotation { report_parasitic_annotation }
@@ -111,10 +131,14 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "handoff: unparsed parasitic annotation report: $annotation"
 }
 puts $figures "unannotated $unannotated"
+with_output_to_variable setup_report { check_setup -verbose }
+foreach line [split $setup_report \n] {
+  if {[string trim $line] ne ""} { puts $figures "check [string trim $line]" }
+}
 foreach side {max min} {
   puts $figures "all $side [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]"
-  puts $figures "inputs $side [worst_slack $side -from [all_inputs]]"
-  puts $figures "outputs $side [worst_slack $side -to [all_outputs]]"
+  puts $figures "inputs $side [port_slack [all_inputs -no_clocks] $side]"
+  puts $figures "outputs $side [port_slack [all_outputs] $side]"
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -132,6 +156,7 @@ set dbu [$block getDbUnitsPerMicron]
 puts $figures [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 puts $figures "ports [llength [$block getBTerms]]"
+foreach port $skipped_ports { puts $figures "skipped $port" }
 close $figures
 
 # TIMING MODEL
