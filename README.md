@@ -93,6 +93,9 @@ sign-off step since.
 | `make ci` | the CI test command (`scripts/ci.sh`): unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, `signoff run --early` |
 | `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `route`, `final` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/atyrau_demod.toml` and the project's own checks |
+| `make handoff` | the hand-off views of the ECO's database in `build/handoff` (GDS, abstract LEF, netlist, SPEF, Liberty and standalone SDC at three corners and both modes), each read back by its consumer (`scripts/handoff_readback.py`) |
+| `make hold-document RUN=Rnn` | the hold report by domain pair, mode and corner (`scripts/hold_document.py`), with sign-off's figures for the same database |
+| `make integration-tables RUN=Rnn` | the generated pin, supply-pin and clock-insertion tables of the integration notes |
 | `python3 tests/cases/gen_cases.py` | writes the bench vectors from the reference model |
 
 Results go to `build/` (`BUILD=` moves them). `NUM_CORES` sets the threads of the flow
