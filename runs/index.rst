@@ -90,3 +90,13 @@ A dash means the stage was not reached.
      - 13
      - 869,066
      - r07-first-signoff.rst
+   * - R08
+     - 3361270
+     - global route (detailed routing unfinished)
+     - +0.45 (all clocks, clock tree)
+     - -
+     - +0.05 (ff)
+     - 0
+     - -
+     - -
+     - r08-handoff-trial.rst
