@@ -90,3 +90,23 @@ A dash means the stage was not reached.
      - 13
      - 869,066
      - r07-first-signoff.rst
+   * - R08
+     - 698ae06
+     - placement, then clock-tree trials
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r08-face-cells-and-clock-trials.rst
+   * - R08H
+     - 3361270
+     - global route (detailed routing unfinished)
+     - +0.45 (all clocks, clock tree)
+     - -
+     - +0.05 (ff)
+     - 0
+     - -
+     - -
+     - r08h-handoff-trial.rst

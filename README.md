@@ -107,6 +107,9 @@ sign-off step since.
 | `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `route`, `final` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/atyrau_demod.toml` and the project's own checks |
 | `make picture` | draws `build/picture/layout.png` (1600 by 1150) and `layout-small.png` (700 wide) from `7_eco.odb`, or `6_final.odb` when the ECO has not run: routed metal, macro names, the clock trunk and its taps; `PICTURE_ODB=` draws any other stage and `PICTURE_CAPTION=` names the run |
+| `make handoff` | the hand-off views of the ECO's database in `build/handoff` (GDS, abstract LEF, netlist, SPEF, Liberty and standalone SDC at three corners and both modes), each read back by its consumer (`scripts/handoff_readback.py`) |
+| `make hold-document RUN=Rnn` | the hold report by domain pair, mode and corner (`scripts/hold_document.py`), with sign-off's figures for the same database |
+| `make integration-tables RUN=Rnn` | the generated pin, supply-pin and clock-insertion tables of the integration notes |
 | `python3 tests/cases/gen_cases.py` | writes the bench vectors from the reference model |
 
 Results go to `build/` (`BUILD=` moves them). `NUM_CORES` sets the threads of the flow
