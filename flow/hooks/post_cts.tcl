@@ -190,96 +190,105 @@ proc remove_empty_branch {net} {
   }
 }
 
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  foreach port {0 1} {
-    set flops [sram_port_launchers $inst $port]
-    if {[llength $flops]} { lappend sram_pins [list $inst $port $flops] }
-  }
-}
-
-# Late pins move up the tree to the lowest net that leaves room for one
-# buffer of their own.
-set leads {}
-set moves {}
-foreach entry $sram_pins {
-  lassign $entry inst port flops
-  set name [$inst getName]/clk$port
-  set iterm [$inst findITerm clk$port]
-  set flop_mean [mean_of [lmap flop $flops { dict get [pin_latency $flop] slow }]]
-  set target [expr {$flop_mean - $lead_ns}]
-  dict set leads $name [list $iterm $target $flop_mean]
-  set arrival [dict get [pin_latency $name] slow]
-  if {$arrival <= $target + $lead_tolerance_ns} continue
-
-  set path [clock_path_nets $iterm]
-  set leaf [lindex $path 0 0]
-  set chosen ""
-  foreach step [lrange $path 1 end] {
-    lassign $step net time
-    if {$time + $root_step_ns <= $target + $lead_tolerance_ns} { set chosen $net; break }
-  }
-  if {$chosen eq ""} {
-    puts [format "%s: %.3f ns, no net early enough for %.3f ns" $name $arrival $target]
-    continue
-  }
-  lappend moves [list $iterm $chosen $leaf]
-}
-
-# The moves are made once every pin has been timed, since the timer's
-# parasitics go stale as soon as the netlist changes (EST-0104).
-foreach move $moves {
-  lassign $move iterm chosen leaf
-  $iterm disconnect
-  $iterm connect $chosen
-  remove_empty_branch $leaf
-}
+# The root chains leave the timer's parasitics behind the netlist. The
+# section is run under catch only to print where a failure came from.
 estimate_parasitics -placement
+if {[catch {
+  set sram_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach port {0 1} {
+      set flops [sram_port_launchers $inst $port]
+      if {[llength $flops]} { lappend sram_pins [list $inst $port $flops] }
+    }
+  }
 
-# Small buffers in series, one per round, until every pin sits inside its
-# window. A buffer that makes a pin late is taken out again, and that pin is
-# left as it was.
-set settled {}
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set changed 0
-  dict for {name entry} $leads {
-    if {[dict exists $settled $name]} continue
-    lassign $entry iterm target flop_mean
+  # Late pins move up the tree to the lowest net that leaves room for one
+  # buffer of their own.
+  set leads {}
+  set moves {}
+  foreach entry $sram_pins {
+    lassign $entry inst port flops
+    set name [$inst getName]/clk$port
+    set iterm [$inst findITerm clk$port]
+    set flop_mean [mean_of [lmap flop $flops { dict get [pin_latency $flop] slow }]]
+    set target [expr {$flop_mean - $lead_ns}]
+    dict set leads $name [list $iterm $target $flop_mean]
     set arrival [dict get [pin_latency $name] slow]
-    set net [$iterm getNet]
-    set label [string map {. _ / _} $name]
-    if {$arrival > $target + $lead_tolerance_ns} {
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver [$other getInst] }
-      }
-      if {$driver ne "" && [string match ${label}_lead_* [$driver getName]]} {
-        set upstream [[$driver findITerm A] getNet]
-        $iterm disconnect
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        $iterm connect $upstream
-        set changed 1
-      }
-      dict set settled $name 1
+    if {$arrival <= $target + $lead_tolerance_ns} continue
+
+    set path [clock_path_nets $iterm]
+    set leaf [lindex $path 0 0]
+    set chosen ""
+    foreach step [lrange $path 1 end] {
+      lassign $step net time
+      if {$time + $root_step_ns <= $target + $lead_tolerance_ns} { set chosen $net; break }
+    }
+    if {$chosen eq ""} {
+      puts [format "%s: %.3f ns, no net early enough for %.3f ns" $name $arrival $target]
       continue
     }
-    if {$arrival >= $target - $lead_tolerance_ns} continue
-    set box [$iterm getBBox]
-    insert_buffer -net [$net getName] -load_pins [list $name] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name ${label}_lead_$round -net_name ${label}_$round
-    set changed 1
+    lappend moves [list $iterm $chosen $leaf]
   }
-  if {!$changed} break
-}
-estimate_parasitics -placement
-dict for {name entry} $leads {
-  lassign $entry iterm target flop_mean
-  set arrival [dict get [pin_latency $name] slow]
-  puts [format "%s: %.3f ns against flops at %.3f ns, lead %.3f ns" $name $arrival $flop_mean [expr {$flop_mean - $arrival}]]
+
+  # The moves are made once every pin has been timed, since the timer's
+  # parasitics go stale as soon as the netlist changes (EST-0104).
+  foreach move $moves {
+    lassign $move iterm chosen leaf
+    $iterm disconnect
+    $iterm connect $chosen
+    remove_empty_branch $leaf
+  }
+  estimate_parasitics -placement
+
+  # Small buffers in series, one per round, until every pin sits inside its
+  # window. A buffer that makes a pin late is taken out again, and that pin is
+  # left as it was.
+  set settled {}
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {name entry} $leads {
+      if {[dict exists $settled $name]} continue
+      lassign $entry iterm target flop_mean
+      set arrival [dict get [pin_latency $name] slow]
+      set net [$iterm getNet]
+      set label [string map {. _ / _} $name]
+      if {$arrival > $target + $lead_tolerance_ns} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver ne "" && [string match ${label}_lead_* [$driver getName]]} {
+          set upstream [[$driver findITerm A] getNet]
+          $iterm disconnect
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+          $iterm connect $upstream
+          set changed 1
+        }
+        dict set settled $name 1
+        continue
+      }
+      if {$arrival >= $target - $lead_tolerance_ns} continue
+      set box [$iterm getBBox]
+      insert_buffer -net [$net getName] -load_pins [list $name] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name ${label}_lead_$round -net_name ${label}_$round
+      set changed 1
+    }
+    if {!$changed} break
+  }
+  estimate_parasitics -placement
+  dict for {name entry} $leads {
+    lassign $entry iterm target flop_mean
+    set arrival [dict get [pin_latency $name] slow]
+    puts [format "%s: %.3f ns against flops at %.3f ns, lead %.3f ns" $name $arrival $flop_mean [expr {$flop_mean - $arrival}]]
+  }
+
+} message]} {
+  puts $::errorInfo
+  error $message
 }
 
 # CONSTRAINTS AFTER THE TREE
