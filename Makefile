@@ -129,7 +129,7 @@ handoff: eco
 handoff-views:
 	@mkdir -p $(STAMPS)
 	@hash=$$( { sha256sum $(HANDOFF_SCRIPTS) $(VIEWS)/*.lib $(VIEWS)/*.lef; \
-	  ls -l --time-style=+%s $(HANDOFF_FROM)/7_eco.odb $(HANDOFF_FROM)/7_eco.gds; } | sha256sum | cut -c1-64 ); \
+	  sha256sum $(HANDOFF_FROM)/7_eco.odb $(HANDOFF_FROM)/7_eco.gds; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(STAMPS)/handoff ] && [ "$$(cat $(STAMPS)/handoff)" = "$$hash" ] && [ -f $(HANDOFF)/check/readback.txt ]; then \
 	  echo "handoff: inputs unchanged, kept $(HANDOFF)"; \
 	else \
