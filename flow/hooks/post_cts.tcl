@@ -272,9 +272,17 @@ if {[catch {
       }
       if {$arrival >= $target - $lead_tolerance_ns} continue
       set box [$iterm getBBox]
-      insert_buffer -net [$net getName] -load_pins [list $name] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name ${label}_lead_$round -net_name ${label}_$round
+      # The buffer is made in the database, because the resizer's
+      # insert_buffer -load_pins stopped here on EST-0104.
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] ${label}_lead_$round]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${label}_$round]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $iterm disconnect
+      $iterm connect $branch
       set changed 1
     }
     if {!$changed} break
