@@ -28,8 +28,8 @@ set_clock_uncertainty -hold 0.20 $sram_clock_pins
 # The registers that take the SRAM read data, directly or through logic, get
 # the same hold margin, because their hold checks rest on the macros' typical
 # clock-to-output. The read data leaves on the falling edge, so the margin
-# costs no buffers. Setup is restated at hclk's 0.75 ns, the larger of the two
-# clocks that these registers are on, which the half-cycle read paths can spare.
+# costs no buffers. Setup is restated at the mode's largest, as on the macro
+# clock pins.
 set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"]
 set sram_capture_clock_pins {}
 set visited {}
@@ -54,7 +54,7 @@ for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
   }
   set frontier $next
 }
-set_clock_uncertainty -setup 0.75 $sram_capture_clock_pins
+set_clock_uncertainty -setup 1.875 $sram_capture_clock_pins
 set_clock_uncertainty -hold 0.20 $sram_capture_clock_pins
 
 # ELECTRICAL
