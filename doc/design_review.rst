@@ -162,8 +162,8 @@ Changes since the review
 Two changes to the architecture came after the review: the per-frame link-quality report
 (CH_QUALITY, the SFD correlation and the carrier frequency at the last PHR chip) and the
 choice of 16 correlator lanes after the first synthesis. They were read in the same way,
-against the specification and the RTL of the frame, correlator, FIFO and bus units, and the
-cases below were found.
+against the specification and the RTL of the frame, correlator, FIFO and bus units, together
+with the clock trees as built in runs R06 and R07, and the cases below were found.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +174,21 @@ cases below were found.
      - Severity
      - Fix
      - Covered by
+   * - F1
+     - The clk_core tree as built in R06 and R07 put a gated register below about 2.1 ns
+       of trunk, a gate tap of 41 gates (0.95 ns), an sdlclkp_1 (0.54 ns) and two leaf
+       levels (0.84 ns), about 4.4 ns at ss against 3.5 ns. Balancing only adds delay, so
+       closing the skew pulls the mean up to the latest branch. R07's figures also missed
+       eight open trunk nets.
+     - serious
+     - The budget at ss is written in the specification's clock section, and the tree is
+       built to it: every register is two cells below its column, a clkbuf_16 tap and then
+       an sdlclkp_4 copy of its gate (at most 12 registers within 120 um) or a clkbuf_8
+       leaf. Taps are split into 14 columns of equal count. The trunk takes the default
+       wire rule, which the router completes.
+     - ``scripts/clock_report.tcl`` at ss on the routed database of run R09, and the
+       clock-tree trials of run R08. The largest insertion still misses 3.5 ns and stands
+       in ``signoff/pending`` with its figure.
    * - F2
      - rst_smp_n while a channel waits for its header result aborts a frame that frame
        decode has not opened yet, so the abort is lost and the late result opens the frame

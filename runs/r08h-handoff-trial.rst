@@ -1,10 +1,10 @@
 R08H: rebuild for the hand-off scripts
 ======================================
 
-R08H rebuilt the frozen RTL at commit 3361270 with ``make final`` at four threads on a
-replaced machine, so that the hand-off scripts had a database to run on. It reached global
-routing. Detailed routing was still running when the hand-off work was committed, so the
-ECO, the routed hand-off views and sign-off were not run on it.
+R08H rebuilt the frozen RTL at commit 3361270 with ``make final`` at four threads, so that
+the hand-off scripts had a database to run on. It reached global routing. Detailed routing
+was still running when the hand-off scripts were committed, so the ECO, the routed hand-off
+views and sign-off were not run on it.
 
 .. list-table::
    :header-rows: 1
