@@ -94,16 +94,18 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   phr_wait in place of phr_cut its twelve runs took 58 s in all on a machine with a load of
   about 14 (`signoff run --only design,bench`).
 
-CI (`.ci/run`) passed on a clean clone of commit 9df6b41 with an empty HOME, 10 steps of 10,
-in 63 minutes on a loaded machine (about 30 unloaded): 11 of them for the mutants and most
-of the rest for the timing-driven global placement. The coverage check has joined the CI
-sign-off step since.
+CI (`.ci/run`) passed on a clean clone of commit 0392b89 with an empty HOME, 10 steps of
+10, in 40 minutes at the lowest scheduling priority beside a flow run. The function checks
+(mutants and coverage included) run beside the flow, which places without timing in CI:
+the flow took 16 minutes and the function checks 35. A clean-clone run of commit efca1fd
+on a less loaded machine took 26 minutes; its early sign-off step failed on the SDC, which
+commit 0392b89 fixed.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command (`scripts/ci.sh`): unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and its fault test, `signoff run --early` |
+| `make ci` | the CI test command (`scripts/ci.sh`): unit tests, then `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global placement (placed without timing), the floorplan check and its fault test, `signoff run --early` |
 | `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `route`, `final` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `make signoff` | every stage to GDS, then `signoff run signoff/atyrau_demod.toml` and the project's own checks |
 | `make picture` | draws `build/picture/layout.png` (1600 by 1150) and `layout-small.png` (700 wide) from `7_eco.odb`, or `6_final.odb` when the ECO has not run: routed metal, macro names, the clock trunk and its taps; `PICTURE_ODB=` draws any other stage and `PICTURE_CAPTION=` names the run |
