@@ -40,29 +40,17 @@ read paths, the SRAM clock advance) are estimates.
 
 ## Status
 
-`make signoff` has run to a verdict once, on the routed and ECO'd database of the frozen
-RTL (run R07): **SIGNOFF FAIL**, 19 checks passed and 10 failed. Setup and hold pass in both
-modes at ss, tt and ff, and so do IR drop, power, crossings, gate-level simulation of both
-netlists, mutants, coverage, placement, the grid, macros, SDC, exceptions and port skew.
-What failed:
-- Eight clock trunk nets were left in pieces by the router under their double-width rule,
-  which it reported clean. They fail routing, LVS, DRC (13 minimum-area faults at the breaks)
-  and parasitics, and the timing figures above miss their wire. The ECO stage now strips
-  the rule from the trunk nets and routes them again, and it will be judged at the next run.
-- One antenna net into an SRAM chip select, 14 SRAM data inputs over the 1.5 ns slew limit
-  at ss on nets loaded by antenna diodes, and one SRAM output 0.8 fF over its load limit.
-- Clock-pin slew of up to 306 ps at tt against 150 ps on 72 flops, on nine leaf nets that
-  stretch along SRAM faces.
-- equiv, rtl and structure failed on configuration: the scan chains the flow inserts were
-  not declared, and the unread AHB inputs and the constant hrdata bit were not listed. Both
-  are now in signoff/atyrau_demod.toml, and a run of those three checks on the same
-  database passes.
-
-The project's own checks on the same database: the scan shift simulation passes on all
-eight chains, the four-state simulation passes, hold passes at tt in both modes with hold
-buffers at 0.31% of cell area, and utilization is 45.9% at the floorplan and 47.4% final.
-The clock report misses insertion and skew, and two SRAM mask pins are 1 ps over 0.1 ns.
-Each miss stands in signoff/pending with its figure.
+Run R09 is the closure run of the RTL with the fixes of review findings F2 and F3 (84,936
+cells after synthesis), on the flow with the SRAM face cells, the hold margin on registers
+that take SRAM read data, the third clock tree and the ECO's own extraction. It reached
+global routing with no overflow and detailed routing was running when this was written;
+its figures so far are in runs/r09-closure.rst. The table above still gives the figures of
+run R07, the last run that reached a sign-off verdict: **SIGNOFF FAIL**, 19 checks passed
+and 10 failed, with eight clock trunk nets left open by the router under their
+double-width rule. The trunk now takes the default rule. At the clock stage of R09 the
+clk_core tree measured 3.46 ns mean, 4.05 ns largest and 0.88 ns skew at ss on placement
+parasitics, so the insertion and skew targets are expected to stay open after this third
+attempt (signoff/pending).
 
 Known weaknesses, found by reasoning or by probes and not fixed:
 - A refine period that ends on the first chip of a two-chip slot still costs the first
