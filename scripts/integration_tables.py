@@ -6,19 +6,11 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from hold_document import table  # noqa: E402
+
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 TREES = [("func", "clk_core"), ("func", "clk_smp"), ("func", "hclk"), ("shift", "scan_clk")]
-
-
-def table(headers, rows, widths=None):
-    lines = [".. list-table::", "   :header-rows: 1"]
-    if widths:
-        lines.append("   :widths: " + " ".join(str(width) for width in widths))
-    lines.append("")
-    for row in [headers] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
-    return "\n".join(lines) + "\n"
 
 
 def csv_table(headers, rows, widths):
