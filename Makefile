@@ -120,7 +120,7 @@ eco: final
 HANDOFF         := $(BUILD_DIR)/handoff
 HANDOFF_FROM    ?= $(RESULTS)
 HANDOFF_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_SCRIPTS  = flow/handoff.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc scripts/handoff_readback.py
+HANDOFF_SCRIPTS  = flow/handoff.tcl flow/port_slack.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc scripts/handoff_readback.py
 HANDOFF_ENV      = RESULTS_DIR=$(HANDOFF_FROM) HANDOFF=$(HANDOFF) SRAM_VIEWS=$(VIEWS)
 
 handoff: eco

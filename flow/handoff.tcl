@@ -114,17 +114,7 @@ foreach port [all_inputs -no_clocks] {
     lappend skipped_ports [get_full_name $port]
   }
 }
-proc port_slack {ports side} {
-  set worst ""
-  foreach port $ports {
-    if {[get_full_name $port] in $::skipped_ports} continue
-    set slack [get_property $port slack_$side]
-    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq "" ? "none" : [format %.4f $worst]}]
-}
+source [file dirname [file normalize [info script]]]/port_slack.tcl
 set figures [open $check/$mode.$corner.figures w]
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {

@@ -87,18 +87,7 @@ def compare(label, expected, found, tolerance):
                  f"in the build session (tolerance {tolerance} ns)")
 
 
-FIGURE_PROCS = """
-proc port_slack {ports side} {
-  set worst ""
-  foreach port $ports {
-    if {[get_full_name $port] in $::skipped_ports} continue
-    set slack [get_property $port slack_$side]
-    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq "" ? "none" : [format %.4f $worst]}]
-}
+FIGURE_PROCS = "source " + str(Path(__file__).resolve().parent.parent / "flow" / "port_slack.tcl") + """
 foreach side {max min} {
   puts "figure all $side [format %.4f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]"
   puts "figure inputs $side [port_slack [all_inputs -no_clocks] $side]"
