@@ -110,3 +110,13 @@ A dash means the stage was not reached.
      - -
      - -
      - r08h-handoff-trial.rst
+   * - R09
+     - 77dda6f to 6f5ac2a
+     - detailed route; ECO and sign-off running at the time of writing
+     - +0.02 (global route)
+     - 0
+     - +0.03 (global route)
+     - 0 (after the face strips; 11 before)
+     - 0 before antenna repair
+     - 902,688 (global route)
+     - r09-closure.rst
