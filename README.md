@@ -42,15 +42,18 @@ read paths, the SRAM clock advance) are estimates.
 
 Run R09 is the closure run of the RTL with the fixes of review findings F2 and F3 (84,936
 cells after synthesis), on the flow with the SRAM face cells, the hold margin on registers
-that take SRAM read data, the third clock tree and the ECO's own extraction. It reached
-global routing with no overflow and detailed routing was running when this was written;
-its figures so far are in runs/r09-closure.rst. The table above still gives the figures of
-run R07, the last run that reached a sign-off verdict: **SIGNOFF FAIL**, 19 checks passed
-and 10 failed, with eight clock trunk nets left open by the router under their
-double-width rule. The trunk now takes the default rule. At the clock stage of R09 the
-clk_core tree measured 3.46 ns mean, 4.05 ns largest and 0.88 ns skew at ss on placement
-parasitics, so the insertion and skew targets are expected to stay open after this third
-attempt (signoff/pending).
+that take SRAM read data, the third clock tree and the ECO's own extraction. Global routing
+ended with no overflow once the routing row along each SRAM face was cleared of cells, and
+detailed routing with no violation, the clock trunk included on the default wire rule. Its
+ECO, sign-off and hand-off views were running when this was written, so runs/r09-closure.rst
+gives its figures up to routing.
+
+The table above still gives the figures of run R07, the last run that reached a sign-off
+verdict: **SIGNOFF FAIL**, 19 checks passed and 10 failed, with eight clock trunk nets left
+open by the router under their double-width rule. At the clock stage of R09 the clk_core
+tree measured 3.46 ns mean, 4.05 ns largest and 0.88 ns skew at ss on placement parasitics.
+That is the best of three well-founded attempts, and clock insertion and skew stay open in
+signoff/pending with what limits them.
 
 Known weaknesses, found by reasoning or by probes and not fixed:
 - A refine period that ends on the first chip of a two-chip slot still costs the first
