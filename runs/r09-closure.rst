@@ -65,4 +65,5 @@ Detailed routing ran with 8 threads and no non-default rule on any net. Its viol
 went 56,932, 33,596, 31,807, 4,925, 532, 88, 76, 75 and 75 over the first iterations (54
 met1 shorts at the end of the guided ones) and 0 in the first stubborn-tiles iteration,
 about 85 minutes after it started. The antenna loop then found 70 nets, repaired them with
-diodes and routed again (3,166 violations down to 0), and found 11 in its second pass.
+diodes and routed again (3,166 violations down to 0), found 11 in its second pass (19 down to
+0) and 2 in its third (86 down to 0), and routed once more after that.
