@@ -66,4 +66,15 @@ went 56,932, 33,596, 31,807, 4,925, 532, 88, 76, 75 and 75 over the first iterat
 met1 shorts at the end of the guided ones) and 0 in the first stubborn-tiles iteration,
 about 85 minutes after it started. The antenna loop then found 70 nets, repaired them with
 diodes and routed again (3,166 violations down to 0), found 11 in its second pass (19 down to
-0) and 2 in its third (86 down to 0), and routed once more after that.
+0) and 2 in its third (86 down to 0), and routed once more after that. The stage took
+2 h 31 min in all and ended with no routing violation and one antenna net::
+
+   Net: net9286
+     Pin:   u_di1.u_sram/din0[6] (sky130_sram_2kbyte_1rw1r_32x512_8)
+       Layer: met4
+         Partial area ratio: 17783.60
+         Required ratio: 8694.44 (Side area) (VIOLATED)
+
+The ECO repeats the antenna repair. Finishing, the ECO with its own extraction, sign-off
+and the hand-off views were started on this database and had not finished when this
+record was written; their figures are not given here.
