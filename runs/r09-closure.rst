@@ -16,6 +16,13 @@ and no clean checkout was built. Synthesis, the floorplan and placement therefor
 0.75 ns in place of 1.875 ns of setup uncertainty on the 192 registers that take SRAM read
 data; the clock stage and everything after it read the committed constraints.
 
+.. image:: r09-route.png
+   :width: 700
+
+The routed database (5_route.odb) with the clock trunk bold: the root up the west side, the
+spine along the middle of the central band, the 14 columns and their 131 taps, and the hclk
+trunk along the south band to the east edge (``make picture``).
+
 Stage by stage
 --------------
 

@@ -8,7 +8,7 @@ decodes the rate-1/2, K = 7 code with a 64-state soft Viterbi decoder, checks th
 hands decoded bytes to the MAC on the east edge, with an AHB-Lite register slave. It is
 hardened flat in sky130hd as one level, `atyrau_demod`, with eight SRAM macros, at 80 MHz.
 
-![Routed design](runs/r07-route.png)
+![Routed design, run R09](runs/r09-route-small.png)
 
 The design is **not signed off**. The RTL is frozen at commit 9f33971 (LANES = 16): later
 RTL changes need a reason from a report, a review or a failing test. The table gives every
