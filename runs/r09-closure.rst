@@ -82,6 +82,31 @@ diodes and routed again (3,166 violations down to 0), found 11 in its second pas
          Partial area ratio: 17783.60
          Required ratio: 8694.44 (Side area) (VIOLATED)
 
-The ECO repeats the antenna repair. Finishing, the ECO with its own extraction, sign-off
-and the hand-off views were started on this database and had not finished when this
-record was written; their figures are not given here.
+Finishing and the ECO
+---------------------
+
+Finishing took 562 s. The ECO ran with 14 threads. Its own extraction of the routed
+database with the kit's rules (max RC at ss, min RC at ff) gave, before any change::
+
+   eco before:
+   worst slack max 0.17
+   worst slack min 0.02
+   tns max 0.00
+   u_di0.u_sram/din0[29]                   1.50    2.27   -0.77 (VIOLATED)
+   place8097/X                             0.20    0.24   -0.04 (VIOLATED)
+
+So setup and hold hold at both corners on the flow's constraints, but an SRAM data input
+still breaks the 1.5 ns slew limit at ss, in spite of the face cells, and one repair buffer
+its capacitance limit. The ECO then retuned the hclk root chain by one stage, repaired 49
+cells and found one antenna net, and its detailed routing of the 98 touched nets stopped
+at once::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(50.14, 1968.89) end=(49.22, 1968.94), layer met3 on net u_cb0.macro_rd_addr\[5\]
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3014.9, 594.66) end=(3014.38, 595.34), layer met3 on net mac_sof
+
+66 such wires, all at SRAM pins or block pins, stop the router from reading the routed
+database back. R07's ECO routed on a database from the same flow, so the cause is still
+to be found. Sign-off and the hand-off views need the ECO's database and were not run.
+
+Not checked: every sign-off check on R09, the project's own checks, the hand-off views
+and the clock figures on routed parasitics.
