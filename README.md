@@ -44,9 +44,12 @@ Run R09 is the closure run of the RTL with the fixes of review findings F2 and F
 cells after synthesis), on the flow with the SRAM face cells, the hold margin on registers
 that take SRAM read data, the third clock tree and the ECO's own extraction. Global routing
 ended with no overflow once the routing row along each SRAM face was cleared of cells, and
-detailed routing with no violation, the clock trunk included on the default wire rule. Its
-ECO, sign-off and hand-off views were running when this was written, so runs/r09-closure.rst
-gives its figures up to routing.
+detailed routing with no violation, the clock trunk included on the default wire rule. The
+ECO's own extraction of that database with the kit's rules gave +0.17 ns of setup and
++0.02 ns of hold before its changes, with one SRAM data input still at 2.27 ns of slew.
+The ECO's incremental routing then stopped on 66 non-orthogonal wires at SRAM and block
+pins (DRT-1010), so R09 has no ECO database and was not signed off
+(runs/r09-closure.rst).
 
 The table above still gives the figures of run R07, the last run that reached a sign-off
 verdict: **SIGNOFF FAIL**, 19 checks passed and 10 failed, with eight clock trunk nets left
