@@ -108,5 +108,24 @@ at once::
 database back. R07's ECO routed on a database from the same flow, so the cause is still
 to be found. Sign-off and the hand-off views need the ECO's database and were not run.
 
-Not checked: every sign-off check on R09, the project's own checks, the hand-off views
-and the clock figures on routed parasitics.
+Sign-off timing on the routed database
+--------------------------------------
+
+To have sign-off's timing figures of R09 without the ECO, a copy of the sign-off
+configuration that names 6_final.odb and 6_final.gds in place of the ECO's files (not
+committed) was run with ``--only slack,clocks,electrical``::
+
+   PASS  slack        36 of 36 items passed, 619 s
+   FAIL  clocks       14 of 16 items passed, 880 s
+           fail slew/func/tt_025C_1v80: 578.39 ps (at most 150), u_sample_capture.sample_q[4]_reg/CLK; 1627 of 16658 pins over
+   FAIL  electrical   15 of 19 items passed, 618 s
+           fail slew/func/ss_100C_1v60: 980 pins over; worst u_di0.u_sram/din0[29] 2.266 ns (at most 1.5), u_di0.u_sram/din0[25] 2.021 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 36 pins over; worst place8097/X 242.5 fF (at most 198.7), place7846/X 242 fF (at most 198.7)
+   figures: period_ns=12.5 setup_slack_ns=0.16631 hold_slack_ns=0.020923
+
+Setup and hold pass in both modes at ss, tt and ff (+0.166 ns and +0.021 ns). Clock-pin
+slew got worse than R07's (578 ps on 1,627 pins against 306 ps on 72), worst on the
+sample-clock tree that the tree builder made, so the leaf clustering of the third tree
+did not close it. The slew and capacitance misses are what the ECO's repair would have
+taken on. Not run on R09: every other sign-off check, the project's own checks and the
+hand-off views.

@@ -48,7 +48,10 @@ detailed routing with no violation, the clock trunk included on the default wire
 ECO's own extraction of that database with the kit's rules gave +0.17 ns of setup and
 +0.02 ns of hold before its changes, with one SRAM data input still at 2.27 ns of slew.
 The ECO's incremental routing then stopped on 66 non-orthogonal wires at SRAM and block
-pins (DRT-1010), so R09 has no ECO database and was not signed off
+pins (DRT-1010), so R09 has no ECO database and was not signed off. Sign-off's slack,
+clocks and electrical checks on R09's routed database without the ECO: setup +0.166 ns and
+hold +0.021 ns pass in both modes at ss, tt and ff, while clock-pin slew (578 ps at tt on
+1,627 pins), SRAM data-input slew (2.27 ns at ss) and 36 capacitance limits fail
 (runs/r09-closure.rst).
 
 The table above still gives the figures of run R07, the last run that reached a sign-off
