@@ -186,9 +186,10 @@ with the clock trees as built in runs R06 and R07, and the cases below were foun
        an sdlclkp_4 copy of its gate (at most 12 registers within 120 um) or a clkbuf_8
        leaf. Taps are split into 14 columns of equal count. The trunk takes the default
        wire rule, which the router completes.
-     - ``scripts/clock_report.tcl`` at ss on the routed database of run R09, and the
-       clock-tree trials of run R08. The largest insertion still misses 3.5 ns and stands
-       in ``signoff/pending`` with its figure.
+     - The clock figures at the clock stage of run R09 (placement parasitics, ss: 3.46 ns
+       mean, 4.05 ns largest, 0.88 ns skew) and the clock-tree trials of run R08.
+       ``scripts/clock_report.tcl`` has not run on R09's routed database. The largest
+       insertion still misses 3.5 ns and stands in ``signoff/pending`` with its figure.
    * - F2
      - rst_smp_n while a channel waits for its header result aborts a frame that frame
        decode has not opened yet, so the abort is lost and the late result opens the frame
