@@ -109,13 +109,17 @@ proc located {iterms} {
 # Every register sits two cells below its column or bus trunk net: a tap that
 # serves a region, then either a clock gate or a leaf buffer that drives its
 # registers directly. The gates of the netlist are copied into local groups
-# so that none drives more than gate_share registers within sink_span, and
-# the copies use the four-drive gate. Ungated registers and SRAM clock pins
+# so that none drives more than gate_share registers within gate_span, and
+# the copies use the four-drive gate. With 12 registers within 120 um, 1,608
+# register clock pins behind gates read 150 to 200 ps of slew at tt on the
+# routed database (R09), and with 8 within 80 um 43 still read over 150 ps on
+# placement parasitics, at gates that spanned 73 to 80 um. Ungated registers and SRAM clock pins
 # take leaf buffers of leaf_share. The gate and leaf drivers are then grouped
 # by place into taps of tap_share within tap_span. Groups that reach across
 # an SRAM or between two macros made the slowest branches (a leaf over two
 # SRAM clock pins took 0.87 ns at ss), so a group is split by its span too.
-set ::gate_share 12
+set ::gate_share 8
+set ::gate_span [expr {60 * $dbu}]
 set ::leaf_share 16
 set ::tap_share 24
 set ::sink_span [expr {120 * $dbu}]
@@ -133,7 +137,7 @@ proc split_gates {root_net} {
     set inst [$iterm getInst]
     if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
-    set groups [clusters [located [clock_loads $gated]] $::gate_share $::sink_span]
+    set groups [clusters [located [clock_loads $gated]] $::gate_share $::gate_span]
     $inst swapMaster $::gate_master
     lassign [centroid [lindex $groups 0]] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -243,5 +247,9 @@ foreach tap $bus_taps {
 # own from its mux. Trunk nets take the default wire rule: with the plan's
 # double width and spacing the detailed router left eight of them in pieces.
 set smp_net [[[$block findInst u_smp_clock_mux.u_mux] findITerm X] getNet]
+# The sample clock's gates are copied by place like the others: the tree
+# builder builds no tree below a gate whose net is not listed, and the six
+# gates of the netlist each drove their registers directly.
+set smp_gates [split_gates $smp_net]
 puts "clock trunk: [llength $trunk_nets] trunk nets, [llength $core_taps] core taps, [llength $bus_taps] bus taps"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -clk_nets [$smp_net getName]]

@@ -155,6 +155,9 @@ dict for {clock mux} $root_muxes {
 # hold buffers, and gives the half-cycle read paths the same.
 set lead_ns 0.40
 set lead_tolerance_ns 0.08
+# A moved pin's own buffer, at the end of the earlier net's wire, adds about
+# this much at the slow corner.
+set own_step_ns 0.40
 
 # Clock nets from the pin's own net up to the root mux, each with the slow
 # arrival at its driver's output.
@@ -204,7 +207,7 @@ if {[catch {
   }
 
   # Late pins move up the tree to the lowest net that leaves room for one
-  # buffer of their own.
+  # buffer of their own, own_step_ns.
   set leads {}
   set moves {}
   foreach entry $sram_pins {
@@ -222,7 +225,7 @@ if {[catch {
     set chosen ""
     foreach step [lrange $path 1 end] {
       lassign $step net time
-      if {$time + $root_step_ns <= $target + $lead_tolerance_ns} { set chosen $net; break }
+      if {$time + $own_step_ns <= $target + $lead_tolerance_ns} { set chosen $net; break }
     }
     if {$chosen eq ""} {
       puts [format "%s: %.3f ns, no net early enough for %.3f ns" $name $arrival $target]
@@ -233,10 +236,22 @@ if {[catch {
 
   # The moves are made once every pin has been timed, since the timer's
   # parasitics go stale as soon as the netlist changes (EST-0104).
+  # Each moved pin gets a buffer of its own beside it: hung straight on the
+  # earlier net, an SRAM clock pin sat at the end of up to 550 um of that
+  # net's wire, and read 0.25 to 0.45 ns of slew at tt.
   foreach move $moves {
     lassign $move iterm chosen leaf
+    set label [string map {. _ / _} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] ${label}_own]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${label}_own]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm X] connect $branch
     $iterm disconnect
-    $iterm connect $chosen
+    $iterm connect $branch
     remove_empty_branch $leaf
   }
   estimate_parasitics -placement
