@@ -19,18 +19,56 @@ set_propagated_clock [all_clocks]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # PARASITICS
-# Each corner is extracted here with the kit's rules for it, max RC at the
-# slow corner and min RC at the fast one, as sign-off does.
-source $project/flow/extract.tcl
+# Each corner is extracted with the kit's rules for it, max RC at the slow
+# corner and min RC at the fast one, as sign-off does. The extraction runs in
+# sessions of their own, the two corners side by side, on the database as
+# written: in this session OpenRCX would reorder the wires, and 17 nets of the
+# routed database came out of it with diagonal jumps that stopped the ECO's
+# detailed route on DRT-1010.
 set extraction_corners {slow ss_100C_1v60 fast ff_n40C_1v95}
-proc extract_and_read {label} {
+proc extract_and_read {label odb} {
+  set script $::project/flow/extract_session.tcl
+  set jobs {}
   dict for {corner name} $::extraction_corners {
     set spef $::env(RESULTS_DIR)/7_eco_${label}_$name.spef
-    extract_corner $name $spef
-    read_spef -corner $corner $spef
+    set log $::env(RESULTS_DIR)/7_eco_${label}_$name.extract.log
+    file delete -force $spef
+    lappend jobs "EXTRACT_ODB='$odb' EXTRACT_CORNER=$name EXTRACT_SPEF='$spef' openroad -exit -no_splash -threads 1 '$script' > '$log' 2>&1"
+  }
+  # Both sessions must end without error, and each SPEF must exist.
+  exec sh -c "[lindex $jobs 0] & first=\$!; [lindex $jobs 1]; second=\$?; wait \$first && test \$second -eq 0"
+  dict for {corner name} $::extraction_corners {
+    read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_${label}_$name.spef
   }
 }
-extract_and_read routed
+extract_and_read routed $results/6_final.odb
+
+# Nets whose wire has a piece that is neither horizontal nor vertical.
+proc diagonal_nets {} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+        if {$previous ne {} && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
+          lappend found $net
+          break
+        }
+        set previous $point
+      } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set previous {}
+      }
+    }
+  }
+  return $found
+}
 
 proc report_slack {label} {
   puts "eco $label:"
@@ -171,6 +209,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # SRAM inputs, whose LEF gate area is small.
   set antenna_nets [check_antennas]
   puts "eco: $antenna_nets nets break an antenna rule"
+  # A wire with a diagonal piece stops the detailed router (DRT-1010). None
+  # should be left now that extraction runs apart; any that is found is
+  # counted here and routed again.
+  set diagonal [diagonal_nets]
+  puts "eco: [llength $diagonal] nets with a diagonal wire piece"
+  foreach net $diagonal { dict set touched [$net getName] $net }
   if {[dict size $touched] || $antenna_nets} {
     dict for {name net} $touched {
       set wire [$net getWire]
@@ -195,7 +239,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
 
   # EXTRACTION
-  extract_and_read round_$round
+  write_db $results/7_eco_round_$round.odb
+  extract_and_read round_$round $results/7_eco_round_$round.odb
   report_slack "after round $round"
   set hold_ns [expr {[sta::worst_slack_cmd min] * 1e9}]
   set slew_misses [sta::max_slew_violation_count]
