@@ -225,8 +225,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {[dict size $touched]} {
       detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
     }
+    # On detailed routes the ratios are exact, so the repair takes one
+    # iteration and a small margin: with five iterations and a margin of 30
+    # it saw 144 nets where check_antennas saw 10 (R09), put in 353 diodes and
+    # left the router 6,290 violations to clear.
     for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-      repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+      repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 5
       detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
     }
     density_fill -rules $platform/fill.json

@@ -105,8 +105,10 @@ at once::
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3014.9, 594.66) end=(3014.38, 595.34), layer met3 on net mac_sof
 
 66 such wires, all at SRAM pins or block pins, stop the router from reading the routed
-database back. R07's ECO routed on a database from the same flow, so the cause is still
-to be found. Sign-off and the hand-off views need the ECO's database and were not run.
+database back. R07's ECO routed on a database from the same flow. Sign-off and the
+hand-off views need the ECO's database and were not run. The cause was found afterwards
+(runs/r10-closure.rst): the ECO's own extraction, run in the ECO's session, reordered the
+wires and left diagonal pieces; the routed database itself has none.
 
 Sign-off timing on the routed database
 --------------------------------------
@@ -126,6 +128,7 @@ committed) was run with ``--only slack,clocks,electrical``::
 Setup and hold pass in both modes at ss, tt and ff (+0.166 ns and +0.021 ns). Clock-pin
 slew got worse than R07's (578 ps on 1,627 pins against 306 ps on 72), worst on the
 sample-clock tree that the tree builder made, so the leaf clustering of the third tree
-did not close it. The slew and capacitance misses are what the ECO's repair would have
+did not close it. The pins over the limit were later traced to gate copies of 10 to 12
+registers and to the sample clock's one uncopied gate (runs/r10-closure.rst). The slew and capacitance misses are what the ECO's repair would have
 taken on. Not run on R09: every other sign-off check, the project's own checks and the
 hand-off views.
