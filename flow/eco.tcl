@@ -70,6 +70,145 @@ proc diagonal_nets {} {
   return $found
 }
 
+# Antenna violations as a dict of net name to violated pins (inst/pin), read
+# from check_antennas' report.
+proc antenna_violations {} {
+  set file $::env(REPORTS_DIR)/7_eco_antenna_scan.log
+  file delete -force $file
+  check_antennas -report_file $file
+  set found {}
+  if {![file exists $file]} { return $found }
+  set source [open $file]
+  set net ""
+  set pin ""
+  foreach line [split [read $source] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} {
+      if {![dict exists $found $net] || $pin ni [dict get $found $net]} { dict lappend found $net $pin }
+    }
+  }
+  close $source
+  return $found
+}
+
+# SRAM INPUT BUFFERS
+# The SRAM views give an input pin 0.06 um2 of gate area, so a long met4 run
+# into it can break the side-area rule by more than any diode covers (R09:
+# u_di1.u_sram/din0[6] at 17,784 against 8,694, left after three passes). A
+# buffer beside each such pin leaves only a short wire on the pin, and the
+# long one ends at the buffer's gate.
+
+# The violated SRAM input pins among the violations, as {net iterm pin}.
+proc macro_pin_violations {violations} {
+  set block [ord::get_db_block]
+  set found {}
+  dict for {name pins} $violations {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 $slash-1]]
+      if {$inst eq "NULL" || [[$inst getMaster] getType] ne "BLOCK"} continue
+      set iterm [$inst findITerm [string range $pin $slash+1 end]]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+      lappend found [list $net $iterm $pin]
+    }
+  }
+  return $found
+}
+
+# A buffer at each pin. Returns the nets whose pins changed, and leaves the
+# new cells in ::antenna_buffers.
+proc buffer_macro_pins {pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set touched {}
+  set ::antenna_buffers {}
+  foreach entry $pins {
+    lassign $entry net iterm pin
+    set label [string map {. _ / _ [ _ ] _} $pin]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block $master ${label}_antenna_buffer]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${label}_antenna]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $iterm connect $branch
+    lappend ::antenna_buffers $buffer
+    dict set touched [$net getName] $net
+    dict set touched [$branch getName] $branch
+    puts "eco: buffer at $pin for its antenna rule"
+  }
+  return $touched
+}
+
+# SRAM INPUT LOADS
+# A register at an SRAM face that also feeds logic on the far side of the
+# macro drives both on one net, so the SRAM pin beside it sees the slew of
+# the whole net (R09: u_di0.u_sram/din0[29] at 2.27 ns at ss, on a net that
+# runs around the macro to a buffer and eleven diodes 430 um away). Where an
+# SRAM data input reads over slew_ns, a buffer beside the driver takes every
+# load but the SRAM pins. Returns the number of nets split; the new cells
+# count as changed, so their nets are routed again.
+proc split_sram_input_nets {slew_ns} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set split {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || $pin eq "NULL" || [get_property $pin slew_max] <= $slew_ns} continue
+      set driver ""
+      set others {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        } elseif {[[[$other getInst] getMaster] getType] ne "BLOCK"} {
+          lappend others $other
+        }
+      }
+      if {$driver eq "" || ![llength $others]} continue
+      set label [string map {. _ / _ [ _ ] _ \\ _} [$net getName]]
+      lassign [[$driver getInst] getLocation] x y
+      set buffer [odb::dbInst_create $block $master ${label}_far_buffer]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set far [odb::dbNet_create $block ${label}_far]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $far
+      foreach other $others {
+        $other disconnect
+        $other connect $far
+      }
+      dict set split [$net getName] 1
+      puts [format "eco: %s split at its driver, %.2f ns at %s/%s, %d loads moved" \
+        [$net getName] [get_property $pin slew_max] [$inst getName] [[$iterm getMTerm] getName] [llength $others]]
+    }
+  }
+  return [dict size $split]
+}
+
+# Legalises the given new cells with every other cell locked.
+proc place_new_cells {new} {
+  set saved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced] && ![$inst isFixed] && $inst ni $new} {
+      lappend saved $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $saved { $inst setPlacementStatus $status }
+}
+
 proc report_slack {label} {
   puts "eco $label:"
   report_worst_slack -max
@@ -160,9 +299,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # REPAIR
+  split_sram_input_nets 1.20
   repair_design
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
+  buffer_macro_pins [macro_pin_violations [antenna_violations]]
 
   set changed {}
   foreach inst [$block getInsts] {
@@ -229,8 +370,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # iteration and a small margin: with five iterations and a margin of 30
     # it saw 144 nets where check_antennas saw 10 (R09), put in 353 diodes and
     # left the router 6,290 violations to clear.
+    # A pass whose violations include SRAM input pins buffers those pins and
+    # routes their nets again; the others take diodes.
     for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-      repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 5
+      set pins [macro_pin_violations [antenna_violations]]
+      if {[llength $pins]} {
+        global_route -start_incremental -allow_congestion
+        set buffered [buffer_macro_pins $pins]
+        place_new_cells $::antenna_buffers
+        dict for {name net} $buffered {
+          set wire [$net getWire]
+          if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental -allow_congestion
+      } else {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 5
+      }
       detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
     }
     density_fill -rules $platform/fill.json
