@@ -299,11 +299,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # REPAIR
+  # The antenna scan reads the routed wires, so it runs before the split,
+  # which leaves the split nets' old wires in place until they are routed
+  # again.
+  buffer_macro_pins [macro_pin_violations [antenna_violations]]
   split_sram_input_nets 1.20
   repair_design
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
-  buffer_macro_pins [macro_pin_violations [antenna_violations]]
 
   set changed {}
   foreach inst [$block getInsts] {
