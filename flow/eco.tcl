@@ -196,6 +196,27 @@ proc split_sram_input_nets {slew_ns} {
   return [dict size $split]
 }
 
+# GUIDES
+# Global routing with -allow_congestion marks the guides in an overflowed
+# gcell as congested, and the detailed router then refuses to start
+# (DRT-0352). R10's ECO stopped so after the antenna repair's own reroute of
+# 34 diode nets. The guides are made again unmarked: the router works out
+# the congestion itself, and its violation count is what is judged.
+proc clear_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  puts "eco: $count congested guides made again unmarked"
+}
+
 # Legalises the given new cells with every other cell locked.
 proc place_new_cells {new} {
   set saved {}
@@ -367,6 +388,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -end_incremental -allow_congestion
     foreach fill [$block getFills] { odb::dbFill_destroy $fill }
     if {[dict size $touched]} {
+      clear_congested_guides
       detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
     }
     # On detailed routes the ratios are exact, so the repair takes one
@@ -389,6 +411,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       } else {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 5
       }
+      clear_congested_guides
       detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
     }
     density_fill -rules $platform/fill.json
