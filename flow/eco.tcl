@@ -418,8 +418,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   } else {
     global_route -end_incremental -allow_congestion
   }
-  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-  global_connect
   check_antennas -report_file $reports/7_eco_antennas.log
 
 
@@ -433,6 +431,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts [format "eco: round %d ends with hold %.3f ns, %d slew and %d capacitance misses" $round $hold_ns $slew_misses $cap_misses]
   if {$hold_ns >= 0 && $slew_misses == 0 && $cap_misses == 0} break
 }
+
+# FILL CELLS
+# Filler cells go in once, after the last round. Once the detailed router has
+# run in a session, each pin it loses costs a search of its net, and R10's
+# second round spent over 20 minutes removing the first round's fillers
+# before it was stopped.
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
 
 # OUTPUTS
 # The netlist leaves out the cells without logic: taps, fill, decap and diodes.
