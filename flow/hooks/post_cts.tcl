@@ -236,6 +236,8 @@ if {[catch {
 
   # The moves are made once every pin has been timed, since the timer's
   # parasitics go stale as soon as the netlist changes (EST-0104).
+  # The buffer's name differs from its net's, since a netlist cannot hold a
+  # cell and a wire of one name (R10's netlist stopped sign-off's Yosys).
   # Each moved pin gets a buffer of its own beside it: hung straight on the
   # earlier net, an SRAM clock pin sat at the end of up to 550 um of that
   # net's wire, and read 0.25 to 0.45 ns of slew at tt.
@@ -243,7 +245,7 @@ if {[catch {
     lassign $move iterm chosen leaf
     set label [string map {. _ / _} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set box [$iterm getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] ${label}_own]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] ${label}_own_buffer]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block ${label}_own]
