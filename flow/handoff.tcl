@@ -167,14 +167,17 @@ if {$corner eq "tt_025C_1v80" && $mode eq "func"} {
       foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
       }
-      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]
           || ($signals == 0 && ![$master isBlock])} {
         lappend physical [$master getName]
       }
     }
   }
 
-  # The SPEF still names the pins of the diodes left out, so the read-back
+  # Antenna diodes stay in the netlist: the SPEF names their pins, and a
+  # reader drops the parasitics of a net that names a pin it cannot find (R10,
+  # with about 7,000 diodes, read +0.35 ns of setup at ss from the netlist and
+  # SPEF against +0.10 ns in the session that wrote them). The read-back
   # takes a missing pin as expected only for an instance in this list.
   set removed [open $check/removed_instances.txt w]
   set counts {}

@@ -312,7 +312,10 @@ if box.left < llx - 0.01 or box.bottom < lly - 0.01 or box.right > urx + 0.01 or
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
 if empty:
     print(f"FAIL {len(empty)} empty cells, a cell view is missing: {' '.join(sorted(empty)[:10])}")
-srams = [cell.name for cell in layout.each_cell() if cell.name.startswith("sky130_sram_")]
+# The SRAM masters placed by the top; the kit's SRAM layouts bring subcells
+# whose names start the same way.
+srams = [layout.cell(index).name for index in top.each_child_cell()
+         if layout.cell(index).name.startswith("sky130_sram_")]
 print(f"figure cells {layout.cells()}")
 print(f"figure srams {' '.join(sorted(srams))}")
 labels = set()
