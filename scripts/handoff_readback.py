@@ -369,7 +369,8 @@ def main():
         return 1
 
     netlist = (views / f"{TOP}.v").read_text()
-    physical = re.findall(r"\bsky130_fd_sc_hd__(?:fill|tapvpwrvgnd|decap|diode)_\d+\b", netlist)
+    # Antenna diodes stay: they load their nets, and the SPEF names their pins.
+    physical = re.findall(r"\bsky130_fd_sc_hd__(?:fill|tapvpwrvgnd|decap)_\d+\b", netlist)
     if physical:
         fail(f"the netlist still holds {len(physical)} physical-only cells ({physical[0]} first)")
 
