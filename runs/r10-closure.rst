@@ -178,3 +178,76 @@ left:
   every load but the SRAM pins. On R09's routed database with the ECO's extraction that
   split 42 nets (u_cb0, u_di0, u_di1, u_fifo data inputs, 3 to 33 loads each), which
   accounts for sign-off's 980 pins over the limit: each such net's every load is over.
+
+The ECO of R10
+--------------
+
+The ECO ran three times on R10's routed database (14 threads from the third start):
+
+1. Stopped by hand 12 minutes in: the antenna scan ran after the new split and read the
+   split nets' old wires, so it buffered 30 SRAM inputs that broke no rule (fixed in
+   ec7b899, the scan now comes first).
+2. Stopped on ``[ERROR DRT-0352] Input route guides are congested.`` at the detailed route
+   of its first antenna pass, after the repair's own reroute of 34 diode nets (fixed in
+   88cde51: congested guides are made again unmarked before each detailed route; 482, 144
+   and 65 were so in the third start's antenna passes).
+3. Its first round ran to the end. Its second round spent over 20 minutes in
+   ``remove_fillers`` without a line of output; gdb showed the main thread in
+   ``drt::DesignCallBack::inDbITermPostDisconnect`` under ``dpl::Opendp::removeFillers``:
+   once the detailed router has run in a session, every pin it loses costs it a search of
+   the net, and the fillers' supply pins sit on nets with hundreds of thousands of pins.
+   It was stopped, and since b57f73c the fillers go in once, after the last round. That
+   change has not been run through a whole ECO.
+
+The third start's first round, from the ECO's own extraction of the routed database::
+
+   eco before:
+   worst slack max -0.13
+   worst slack min -0.00
+   tns max -0.37
+   u_di0.u_sram/din0[26]                   1.50    2.03   -0.53 (VIOLATED)
+   place8093/X                             0.20    0.25   -0.05 (VIOLATED)
+
+- root chains: clk_smp and hclk one clkbuf_4 stage each;
+- 41 SRAM data-input nets split at their driver (u_cb0, u_di0, u_di1, u_fifo, u_sv0, u_sv1),
+  no SRAM input broke an antenna rule on the routed wires;
+- repair_design: 64 slew and 2 capacitance violations, 39 resized, 6 buffers in 66 nets;
+  repair_timing: 3 setup endpoints (one resize), 10 hold buffers;
+- 99 new or resized cells, 197 nets routed again; the router's violations 1,707, 197, 126,
+  0;
+- antenna passes: 8 nets (34 diodes), 2 nets (9 diodes), 2 nets (2 diodes); one net left,
+  net9588 into _112621_/A1 (a21oi_1), side-area ratio over its 3,130 limit;
+- after the round, on its own extraction: setup +0.10 ns, hold +0.021 ns, 123 slew misses
+  (worst u_deinterleaver.di0_wr_data[8]_reg/D at 3.74 ns against 1.5 ns) and 5
+  capacitance misses (worst wire11773/X, a repeater that repair_design put in on wire-load
+  estimates, at 0.20 pF against 0.08 pF). These are what the second round would have
+  repaired on the first round's parasitics.
+
+The round writes its database as 7_eco_round_1.odb before extracting it. With the ECO
+stopped, that database, written out as DEF in the results folder (the layer map finds the
+LEFs from there) and streamed to GDS with the flow's def2stream command, is what sign-off
+and the hand-off views were run on below. They were not made by ``make signoff`` and
+``make handoff``, whose ECO stage did not end.
+
+The first sign-off start on that database stopped its logic checks at once::
+
+   ERROR rtl          0 of 1 items passed, 50 s
+           error run: yosys exited with 1: .../layout/final.v:335071: ERROR: Cannot add cell
+           `\u_cb0_u_sram_clk0_own' because a signal with the same name was already created
+
+The clock stage of 414b920 gave each moved SRAM clock pin's own buffer the name of its
+net. The clock script now names the buffer ``<pin>_own_buffer`` (94a78d1, not yet run
+through a clock stage). To judge R10 without a new run from the clock stage, the same
+rename was made on a copy of the round's database, in a session of its own (16 instances,
+no other instance shares a name with a net afterwards), which was then written out as DEF
+and streamed to GDS as above::
+
+   foreach inst [$block getInsts] {
+     set name [$inst getName]
+     if {[string match *_own $name] && [$block findNet $name] ne "NULL"} { $inst rename ${name}_buffer }
+   }
+
+Sign-off ran on that copy with a configuration of its own that names it
+(signoff/atyrau_demod-eco1.toml in the run's clone, not committed), ``signoff run
+signoff/atyrau_demod-eco1.toml --record -j 12``, and the hand-off views with
+``make handoff-views HANDOFF_FROM=<that folder>``.
