@@ -187,9 +187,11 @@ with the clock trees as built in runs R06 and R07, and the cases below were foun
        leaf. Taps are split into 14 columns of equal count. The trunk takes the default
        wire rule, which the router completes.
      - The clock figures at the clock stage of run R09 (placement parasitics, ss: 3.46 ns
-       mean, 4.05 ns largest, 0.88 ns skew) and the clock-tree trials of run R08.
-       ``scripts/clock_report.tcl`` has not run on R09's routed database. The largest
-       insertion still misses 3.5 ns and stands in ``signoff/pending`` with its figure.
+       mean, 4.05 ns largest, 0.88 ns skew), the clock-tree trials of runs R08 and R10, and
+       sign-off's register arrivals on R10's database after the ECO's first round (ss:
+       3.41 ns mean, 4.04 ns latest, 0.95 ns latest less earliest; the trunk whole, routing
+       and LVS pass). The latest insertion and the skew still miss their targets and stand
+       in ``signoff/pending`` with their figures.
    * - F2
      - rst_smp_n while a channel waits for its header result aborts a frame that frame
        decode has not opened yet, so the abort is lost and the late result opens the frame

@@ -112,7 +112,7 @@ A dash means the stage was not reached.
      - r08h-handoff-trial.rst
    * - R09
      - 77dda6f to 6f5ac2a
-     - detailed route; ECO and sign-off running at the time of writing
+     - detailed route; the ECO stopped on DRT-1010, sign-off's timing checks on the routed database
      - +0.02 (global route)
      - 0
      - +0.03 (global route)
@@ -120,3 +120,13 @@ A dash means the stage was not reached.
      - 0 before antenna repair
      - 902,688 (global route)
      - r09-closure.rst
+   * - R10
+     - dc51d19 to 88cde51
+     - ECO round 1, sign-off on it (second round stopped)
+     - +0.098 (sign-off)
+     - 0
+     - +0.021 (ff, sign-off)
+     - 0
+     - 0 (routing, DRC)
+     - 880,834 (with diodes, without fill, taps and decap)
+     - r10-closure.rst

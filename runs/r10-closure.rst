@@ -251,3 +251,73 @@ Sign-off ran on that copy with a configuration of its own that names it
 (signoff/atyrau_demod-eco1.toml in the run's clone, not committed), ``signoff run
 signoff/atyrau_demod-eco1.toml --record -j 12``, and the hand-off views with
 ``make handoff-views HANDOFF_FROM=<that folder>``.
+
+Sign-off on the first ECO round
+-------------------------------
+
+``signoff run signoff/atyrau_demod-eco1.toml --record -j 12`` (started at 10:51; every check but DRC had reported 65 minutes later)::
+
+   PASS  lock, design, size, structure, bench, coverage, equiv, rtl, crossings, gatesim, mutants
+   PASS  placement, grid, macros, power, ir, routing, lvs, parasitics, corners
+   PASS  slack, clocks, sdc, constrained, exceptions
+   FAIL  antenna      0 of 1 items passed, 781 s
+           fail nets: 1 nets break an antenna rule: net9588 on met4 at _112621_/A1 (ratio 3140.33, at most 3130.28)
+   FAIL  electrical   7 of 19 items passed, 2658 s
+           fail slew/func/ss_100C_1v60: 123 pins over; worst u_deinterleaver.di0_wr_data[8]_reg/D 3.736 ns (at most 1.5), wire11773/X 3.717 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 5 pins over; worst wire11773/X 201.8 fF (at most 81.49), place10169/X 212.5 fF (at most 198.7)
+           fail slew/func/tt_025C_1v80: 2 pins over; worst u_deinterleaver.di0_wr_data[8]_reg/D 2.245 ns (at most 1.5), wire11773/X 2.229 ns (at most 1.5)
+   (DRC still running when this record was written; no verdict line yet)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R07 (sign-off)
+     - R10 (sign-off on the first ECO round)
+   * - worst setup, func at ss
+     - +0.311 ns (eight trunk nets open)
+     - +0.098 ns
+   * - worst hold at ff, tt, ss
+     - +0.004, +0.072, +0.283 ns
+     - +0.021, +0.088, +0.292 ns
+   * - clock-pin slew at tt
+     - 306 ps, 72 pins over 150 ps
+     - passes
+   * - slew misses at ss
+     - 14 SRAM data inputs, worst 1.788 ns
+     - 123 pins, worst 3.736 ns (a register's D behind repeater wire11773)
+   * - capacitance misses at ss
+     - 1
+     - 5
+   * - antenna
+     - 1 net
+     - 1 net
+   * - routing, LVS, DRC, parasitics
+     - eight trunk nets open
+     - routing, LVS, parasitics pass; DRC still running (it passed on the routed database before the ECO, 3 of 3 items)
+   * - clk_core at ss: mean, latest, latest less earliest
+     - 3.17, 3.95, 1.14 ns
+     - 3.405, 4.042, 0.954 ns
+   * - static drop VDD, VSS
+     - 0.28%, 0.29%
+     - 0.32% (5.70 mV), 0.31% (5.66 mV), estimate
+   * - SRAM address and mask pin slew (scripts/sram_pin_slew.tcl)
+     - 0.101 ns, 2 of 173 over
+     - 0.097 ns, 0 of 173 over
+
+Clock figures are sign-off's register arrivals (the ``sink`` rows of its timing table) in
+mode func. The tree means lie within 0.081 ns at ss, 0.071 ns at tt and 0.080 ns at ff.
+
+The hand-off views of the same database (``make handoff-views``, 749 s for the first build,
+726 s after the netlist change) read back once the netlist kept the antenna diodes and the
+GDS check counted the top's SRAM masters (see the commits of the hand-off read-back): the
+netlist, SPEF and standalone SDC give the build sessions' slack at every corner and mode
+(func at ss: setup +0.0975 ns, hold +0.2921 ns; at ff: hold +0.0212 ns), OpenROAD reads the
+LEF (3015.3 by 2162.4 um, 147 signal pins), KLayout the GDS (one top, three SRAM masters,
+149 labels). The Liberty models against the netlist timed without derates: input setup up
+to 0.18 ns pessimistic and output hold up to 0.10 ns optimistic at ss (shift), as the
+integration notes say. The read-back after the last change was run by hand on the views
+already built (``python3 scripts/handoff_readback.py``, exit 0).
+
+Not run on R10: the ECO's second round (stopped), ``make signoff`` and ``make handoff`` to
+their end, and the fill-after-the-last-round and buffer-name fixes through a whole flow.

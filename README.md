@@ -8,58 +8,73 @@ decodes the rate-1/2, K = 7 code with a 64-state soft Viterbi decoder, checks th
 hands decoded bytes to the MAC on the east edge, with an AHB-Lite register slave. It is
 hardened flat in sky130hd as one level, `atyrau_demod`, with eight SRAM macros, at 80 MHz.
 
-![Routed design, run R09](runs/r09-route-small.png)
+![Routed design, run R10](runs/r10-route-small.png)
 
-The design is **not signed off**. The RTL is frozen at commit 9f33971 (LANES = 16): later
-RTL changes need a reason from a report, a review or a failing test. The table gives every
-target against its measured figure and the run that gave it, and `signoff/pending` lists
-what is still open.
+The design is **not signed off**. Run R10 took the RTL from synthesis to a routed database
+on a clean clone (`make signoff`), but its ECO stopped in its second round, so sign-off ran
+on the database of the ECO's first round, with a configuration of its own: no verdict yet, since its DRC check was still running when this was written; every other check has reported, and the two that fail are listed in `signoff/pending`
+(runs/r10-closure.rst). The RTL is frozen at commit 9f33971 (LANES = 16) with the fixes of
+review findings F2 and F3: later RTL changes need a reason from a report, a review or a
+failing test. The table gives every target against R10's figure, and `signoff/pending`
+lists what is still open.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.311 ns worst setup at ss in func (estimate: 8 clock trunk nets are open, see below) | `make signoff`, run R07 |
-| Hold at ss, tt and ff, both modes | no violation | +0.004 ns worst at ff, +0.072 ns at tt, +0.283 ns at ss, the same in shift | `make signoff`, run R07 |
-| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 272 hold buffers, 2,718 um2, 0.31% of 869,066 um2 | scripts/hold_report.tcl, clock_report.tcl, run R07 |
-| Clock insertion | 3.5 ns at most per tree | 3.95 ns largest clk_core insertion at ss (mean 3.17 ns), clk_smp 3.75 ns, hclk 3.49 ns: missed | scripts/hold_report.tcl, clock_report.tcl, run R07 |
-| Clock skew | 0.6 ns within each domain | clk_core 1.14 ns at ss and 0.70 ns at tt, clk_smp 0.76 ns at ss, hclk 0.20 ns: missed | scripts/hold_report.tcl, clock_report.tcl, run R07 |
-| Tree means | the three functional trees within 0.4 ns | 0.375 ns worst of ss, tt and ff | scripts/hold_report.tcl, clock_report.tcl, run R07 |
-| Static IR drop | 2% per rail | 0.29% on VSS and 0.28% on VDD (estimate: the SRAMs at the specified 3 mW each, workload activity, supplies at the met5 pins) | `make signoff`, run R07 |
-| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc | `signoff --early`: sdc passes (CI) |
-| SRAM address and mask pin slew | 0.1 ns | 0.101 ns worst, 2 of 173 pins over: missed | scripts/sram_pin_slew.tcl, run R07 |
+| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.098 ns worst setup at ss in func; shift +16.16 ns | `signoff run` slack, run R10 |
+| Hold at ss, tt and ff, both modes | no violation | +0.021 ns worst at ff, +0.088 ns at tt, +0.292 ns at ss, the same in shift | `signoff run` slack, run R10 |
+| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 224 hold buffers, 2,242 um2, 0.25% of 880,834 um2 of standard cells (fill, taps and decap left out) | cells named hold<N> in R10's database, as scripts/hold_report.tcl counts them |
+| Clock-pin slew | 150 ps at tt | passes (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R10 |
+| Slew and capacitance limits | Liberty and SDC limits at every corner | 123 pins over the slew limit at ss (worst 3.736 ns against 1.5 ns) and 5 over capacitance, left for the ECO's second round: missed | `signoff run` electrical, run R10 |
+| Antenna | no violation | 1 net at a ratio of 3140 against 3130: missed | `signoff run` antenna, run R10 |
+| Routing, DRC, LVS, parasitics | clean | routing, LVS and parasitics pass; DRC was still running on this database (it passed on R10's routed database before the ECO) | `signoff run`, run R10 |
+| Clock insertion | 3.5 ns at most per tree | clk_core 4.04 ns latest register at ss (mean 3.41 ns), clk_smp 3.70 ns, hclk 3.55 ns: missed | sign-off's register arrivals at ss (mode func), run R10 |
+| Clock skew | 0.6 ns within each domain | clk_core 0.95 ns at ss and 0.52 ns at tt (latest less earliest register), clk_smp 0.33 ns, hclk 0.70 ns at ss: missed | sign-off's register arrivals, run R10 |
+| Tree means | the three functional trees within 0.4 ns | 0.081 ns at ss, 0.071 ns at tt, 0.080 ns at ff | sign-off's register arrivals, run R10 |
+| Static IR drop | 2% per rail | 0.32% (5.70 mV) on VDD and 0.31% (5.66 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R10 |
+| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R10 |
+| SRAM address and mask pin slew | 0.1 ns | 0.097 ns worst (u_pm.u_sram/addr1[7]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R10 |
 | Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.52 by 2140.64 um (1.399 to 1), die 3015.76 by 2162.40 um; 46.2% after global placement | run R07, floorplan check |
-| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4 | floorplan check |
-| Cells | about 38,000 (estimate), LANES 16 to 48 | 85,601 at LANES = 16, the smallest allowed | run R07 synthesis |
+| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R10 |
+| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,936 at LANES = 16, the smallest allowed | run R10 synthesis |
 | Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload |
 | Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame; 49 after a late header | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run signoff/atyrau_demod.toml --only mutants,coverage` at commit 8aee552 |
-| Coverage | 90% of lines and branches | 99.4% of lines (2,084 of 2,097), 98.2% of branches (797 of 812) | `signoff run signoff/atyrau_demod.toml --only mutants,coverage` at commit 8aee552 |
-
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (sign-off's mutants check) | `signoff run` mutants, run R10 |
+| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R10 |
 Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
 read paths, the SRAM clock advance) are estimates.
 
 ## Status
 
-Run R09 is the closure run of the RTL with the fixes of review findings F2 and F3 (84,936
-cells after synthesis), on the flow with the SRAM face cells, the hold margin on registers
-that take SRAM read data, the third clock tree and the ECO's own extraction. Global routing
-ended with no overflow once the routing row along each SRAM face was cleared of cells, and
-detailed routing with no violation, the clock trunk included on the default wire rule. The
-ECO's own extraction of that database with the kit's rules gave +0.17 ns of setup and
-+0.02 ns of hold before its changes, with one SRAM data input still at 2.27 ns of slew.
-The ECO's incremental routing then stopped on 66 non-orthogonal wires at SRAM and block
-pins (DRT-1010), so R09 has no ECO database and was not signed off. Sign-off's slack,
-clocks and electrical checks on R09's routed database without the ECO: setup +0.166 ns and
-hold +0.021 ns pass in both modes at ss, tt and ff, while clock-pin slew (578 ps at tt on
-1,627 pins), SRAM data-input slew (2.27 ns at ss) and 36 capacitance limits fail
-(runs/r09-closure.rst).
+Run R10 (runs/r10-closure.rst) is the closure run after R09. Before its clock stage, two
+causes found on R09's databases were fixed and judged on R09's own placed and routed
+databases: clock-pin slew (gate copies of 10 to 12 registers, the sample clock's uncopied
+gate and SRAM clock pins at the end of long nets; now gate copies of at most 8 registers
+within 60 um and a buffer of its own at each moved SRAM clock pin, 0 of 16,674 clock pins
+over 150 ps at the clock stage) and the ECO's stop on non-orthogonal wires (its extraction
+now runs in sessions of its own). Global routing ended with no overflow and detailed
+routing with no violation and no antenna net, clock trunk included; sign-off's routing,
+LVS, DRC, antenna and parasitics checks passed on R10's routed database before the ECO.
 
-The table above still gives the figures of run R07, the last run that reached a sign-off
-verdict: **SIGNOFF FAIL**, 19 checks passed and 10 failed, with eight clock trunk nets left
-open by the router under their double-width rule. At the clock stage of R09 the clk_core
-tree measured 3.46 ns mean, 4.05 ns largest and 0.88 ns skew at ss on placement parasitics.
-That is the best of three well-founded attempts, and clock insertion and skew stay open in
-signoff/pending with what limits them.
+The ECO's first round split 41 SRAM data-input nets at their drivers (the SRAM pin had
+shared a net with logic on the far side of its macro), repaired timing and slew, and left
+one antenna net and 123 slew and 5 capacitance misses for its second round, which was
+stopped after over 20 minutes in filler removal (the detailed router's callbacks; fillers
+now go in once, after the last round). Sign-off ran on the first round's database:
+
+setup +0.098 ns and hold +0.021 ns pass in both modes at ss, tt and ff; clock-pin slew,
+routing, LVS, parasitics, IR drop, the logic checks (equivalence, RTL match, structure,
+crossings), gate-level simulation, mutants and coverage pass; DRC was still running (it passed on the routed database before the ECO). Two checks fail,
+both listed in `signoff/pending`: electrical (123 pins over the slew limit at ss, worst a
+register's D input at 3.736 ns behind a repeater that the first round sized on wire-load
+estimates, and 5 capacitance misses) and antenna (one net at a ratio of 3140 against 3130).
+The SRAM address and mask pins meet 0.1 ns (0.097 ns worst). Clock insertion (4.04 ns
+latest clk_core register at ss) and skew (0.95 ns) stay missed after three attempts, with
+their cause in `signoff/pending`.
+
+The hand-off views (`make handoff-views`) were built from the same database and read back
+with their consumers, once the netlist kept the antenna diodes that the SPEF names.
+Integration tables in doc/integration.rst come from that database.
 
 Known weaknesses, found by reasoning or by probes and not fixed:
 - A refine period that ends on the first chip of a two-chip slot still costs the first
@@ -84,6 +99,17 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   reset_core. A chip count left run down in WAIT is caught by run phr_wait, in which channel
   1 receives a good frame after a frame aborted while it waited for its header result (the
   draw puts that mutant on channel 1 alone).
+- Two flow changes made after R10's clock stage have not run through a whole flow: the
+  own buffer of a moved SRAM clock pin is named apart from its net (R10's netlist had a
+  cell and a wire of one name, renamed on a copy for sign-off), and the ECO places filler
+  cells once, after its last round.
+- The ECO's first repair works on the parasitics of the routed database, so repeaters that
+  repair_design adds are sized on wire-load estimates; in R10 one of them (wire11773) drove
+  0.20 pF against 0.08 pF after routing. The second round exists for these, and R10 did
+  not reach it.
+- Cells in the routing row along each SRAM face are moved out before global routing
+  (flow/hooks/pre_global_route.tcl, 619 cells in R10). A placement blockage over that row
+  in the floorplan would keep them out in the first place.
 - Icarus 13 refuses the unpacked array parameters in corr_bank.sv and corr_cordic.sv and
   stops on the struct arrays of frame_ctrl.sv, so scripts/xprop_sim.py simulates the RTL as
   Yosys elaborates it, in Icarus.
