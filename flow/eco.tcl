@@ -40,6 +40,15 @@ proc extract_and_read {label odb} {
   dict for {corner name} $::extraction_corners {
     read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_${label}_$name.spef
   }
+  # A net that the repair makes or changes has no extracted parasitics. With
+  # no estimate source set, the resizer gives such a net no wire at all and
+  # sizes its driver on pin loads alone: R10's first round put in repeater
+  # wire11773, which drove 0.20 pF against its 0.08 pF limit once routed. On a
+  # small placed design read with SPEF, repair_design left 135 of 185 new or
+  # changed nets with no wire capacitance, and none once the source was set.
+  # With it set, those nets are estimated from placement with the kit's layer
+  # values (setRC.tcl), and every other net keeps its extraction.
+  est::set_parasitics_src placement
 }
 extract_and_read routed $results/6_final.odb
 
@@ -241,10 +250,11 @@ report_slack before
 
 # ROUNDS
 # A round repairs, routes the changed nets again and extracts the result. A
-# second round starts from that extraction when hold, slew or capacitance
-# still fail, since the first repair works on the parasitics of the routed
-# database before its own changes.
-set rounds 2
+# further round starts from that extraction when hold, slew or capacitance
+# still fail, since a round's new and changed nets are sized on placement
+# estimates before they are routed. The loop ends at the first clean round,
+# and after the third.
+set rounds 3
 set retuned {}
 for {set round 1} {$round <= $rounds} {incr round} {
   # Cells that exist before the ECO are locked around detailed placement, so
