@@ -24,9 +24,32 @@ if {$mode eq "func"} {
 read_spef $spef
 
 # CONSTRAINTS
+# The timing model is written before the driving cells are set. A driving
+# cell on a clock port counts into every arc of a model, and the chip's own
+# clock driver then counts again: on a small placed design at ss a clkbuf_8
+# on the clock port put 0.23 ns into each clock-to-output arc and 0.12 ns into
+# the setup and hold arcs, and set_drive 0 did not take it out. The rest of
+# the session, and the standalone SDC, keep the driving cells.
 set ::clock_tree_built 1
-read_sdc $project/constraints/$mode.sdc
+set source [open $project/constraints/$mode.sdc]
+set drives {}
+set kept {}
+foreach line [split [read $source] \n] {
+  if {[regexp {^\s*set_driving_cell\s} $line]} { lappend drives $line } else { lappend kept $line }
+}
+close $source
+if {![llength $drives]} { error "handoff: no set_driving_cell line in constraints/$mode.sdc" }
+set model_sdc $check/${mode}_$corner.model.sdc
+set target [open $model_sdc w]
+puts $target [join $kept \n]
+close $target
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+
+# TIMING MODEL
+write_timing_model -library_name atyrau_demod_${mode}_$corner -cell_name atyrau_demod \
+  $handoff/atyrau_demod_${mode}_$corner.lib
+foreach line $drives { eval $line }
 
 # STANDALONE SDC
 # The port budgets count from the clock arrival at a reference register near
@@ -148,10 +171,6 @@ puts $figures [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu
 puts $figures "ports [llength [$block getBTerms]]"
 foreach port $skipped_ports { puts $figures "skipped $port" }
 close $figures
-
-# TIMING MODEL
-write_timing_model -library_name atyrau_demod_${mode}_$corner -cell_name atyrau_demod \
-  $handoff/atyrau_demod_${mode}_$corner.lib
 
 # ABSTRACT AND NETLIST
 # Physical-only masters are those whose LEF class is a spacer, well tap,
