@@ -57,6 +57,11 @@ proc ns { seconds } {
   return [format %.3f [expr { $seconds * 1e9 }]]
 }
 
+# Each step of a session writes a line with its time to the session's log.
+proc progress { step } {
+  puts "hold: $step at [clock format [clock seconds] -format %T]"
+}
+
 if { [info exists ::env(HOLD_MODE)] } {
 
   # ONE MODE AT ONE CORNER
@@ -99,9 +104,11 @@ if { [info exists ::env(HOLD_MODE)] } {
     estimate_parasitics -placement
     set parasitics placement
   }
+  progress "parasitics read"
 
   # ENDPOINT GROUPS
   set tree_pins [trace_clock_trees $trees]
+  progress "clock trees traced"
   set input_groups {
     samples {smp_i[*] smp_q[*] smp_ch[*] smp_valid}
     ahb {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
@@ -169,11 +176,13 @@ if { [info exists ::env(HOLD_MODE)] } {
       note [launch_of $path] [dict get $group_of [get_full_name $pin]] [$path slack] [get_full_name $pin]
     }
   }
+  progress "worst path at every register and macro data pin"
   foreach path_end [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 10000 -endpoint_path_count 1] {
     set port [get_full_name [$path_end pin]]
     set capture [expr { [dict exists $group_of $port] ? [dict get $group_of $port] : $port }]
     note [launch_of [$path_end path]] $capture [$path_end slack] $port
   }
+  progress "worst path at every output"
 
   # Input ports are few, so each group also gets its exact worst path to each
   # tree, which a worse path at the same endpoint cannot hide.
@@ -185,6 +194,7 @@ if { [info exists ::env(HOLD_MODE)] } {
         set pin [get_full_name [$path_end pin]]
         note $group [dict get $group_of $pin] [$path_end slack] $pin
       }
+      progress "input group $group to $tree"
     }
   }
 
@@ -205,6 +215,7 @@ if { [info exists ::env(HOLD_MODE)] } {
         set pin [get_full_name [$path_end pin]]
         note $launch [dict get $group_of $pin] [$path_end slack] $pin
       }
+      progress "tree pair $launch to $capture"
     }
   }
 
@@ -257,6 +268,7 @@ if { [info exists ::env(HOLD_MODE)] } {
     }
     puts $rows "buffer,$mode,$corner,$launch,$capture,[format %.2f [area_of $inst]],[$inst getName]"
   }
+  progress "hold buffers traced"
   puts $rows "context,$mode,$corner,$parasitics,[expr { $tree_built ? {propagated} : {ideal} }]"
   close $rows
   puts "done $mode $corner"
