@@ -146,6 +146,13 @@ def main():
         "SRAM pins on clk_core: as capture its inputs, as launch its read data. The margin is the hold uncertainty "
         "of the constraints at the capture pin, 0.05 ns at flops and ports and 0.20 ns at SRAM pins. Figures on "
         "paths into or out of a macro rest on its typical-only model and are estimates.\n")
+    out.append(
+        "In mode func each pair of trees also gets its exact worst path, searched from the launching tree's "
+        "register clock pins. In mode shift that search had not ended after ten minutes on its first pair (a second "
+        "a pair in func), so it is left out there, and a pair between trees is given where it "
+        "is the worst path of some endpoint. A scan hop between trees ends at the scan input of the next flop, "
+        "whose only launch is the flop or lockup latch before it in the chain, so the hops are exact; any other "
+        "shift path between trees that is beaten at every endpoint reads \"no endpoint's worst path\".\n")
 
     out += ["Worst hold", "----------", ""]
     rows = []
@@ -179,6 +186,8 @@ def main():
                 if corner in figures:
                     slack, endpoint, _ = figures[corner]
                     row.append(f"{slack:+.3f} at ``{endpoint}``" if endpoint else f"{slack:+.3f}")
+                elif mode == "shift" and key[1] in TREES and key[2] in TREES and key[1] != key[2]:
+                    row.append("no endpoint's worst path")
                 else:
                     row.append("no hold path")
             rows.append(row)

@@ -201,7 +201,21 @@ if { [info exists ::env(HOLD_MODE)] } {
   # A crossing between trees is beaten at every endpoint by the paths within
   # the capturing tree, so each pair of trees also gets its exact worst path,
   # from the register clock pins of one tree to the data pins of the other.
-  foreach launch $trees {
+  # In mode shift that search does not end: on R11's clock-tree database each
+  # shift session was still in its first pair after ten minutes, where the
+  # func sessions take a second a pair. There all three trees carry scan_clk,
+  # and a scan hop between trees ends at the scan input of the next flop of
+  # its chain, whose only launch is the chain's flop or lockup latch before
+  # it, so the hops come exact from the worst path at every data pin above.
+  # Another shift pair between trees gets a row where it is some endpoint's
+  # worst path.
+  if { $mode eq "shift" } {
+    set pair_trees {}
+    progress "tree pairs taken from the worst path at every data pin"
+  } else {
+    set pair_trees $trees
+  }
+  foreach launch $pair_trees {
     set launch_pins {}
     foreach pin [dict get $tree_pins $launch clock_pins] {
       if { [dict get $group_of [get_full_name $pin]] eq $launch } {
