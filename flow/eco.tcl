@@ -11,7 +11,19 @@ foreach {corner file} [list slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_f
   read_liberty -corner $corner $liberty/$file
   foreach lib $sram_libs { read_liberty -corner $corner $lib }
 }
-read_db $results/6_final.odb
+# RESUMING
+# Each round writes its database before it is extracted. ECO_RESUME_ROUND=N
+# starts a new session at round N from the database of round N-1; the make
+# target always starts at round 1 from the routed database.
+set first_round 1
+set start_db $results/6_final.odb
+if {[info exists ::env(ECO_RESUME_ROUND)] && $::env(ECO_RESUME_ROUND) > 1} {
+  set first_round $::env(ECO_RESUME_ROUND)
+  set start_db $results/7_eco_round_[expr {$first_round - 1}].odb
+  if {![file exists $start_db]} { error "eco: no $start_db to resume from" }
+  puts "eco: resumed at round $first_round from $start_db"
+}
+read_db $start_db
 set ::clock_tree_built 1
 read_sdc $project/constraints/flow.sdc
 source $platform/setRC.tcl
@@ -50,7 +62,7 @@ proc extract_and_read {label odb} {
   # values (setRC.tcl), and every other net keeps its extraction.
   est::set_parasitics_src placement
 }
-extract_and_read routed $results/6_final.odb
+extract_and_read [expr {$first_round == 1 ? "routed" : "resumed_$first_round"}] $start_db
 
 # Nets whose wire has a piece that is neither horizontal nor vertical.
 proc diagonal_nets {} {
@@ -175,6 +187,15 @@ proc split_sram_input_nets {slew_ns} {
       if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
       set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
       if {$pin eq "" || $pin eq "NULL" || [get_property $pin slew_max] <= $slew_ns} continue
+      # A net is split once. One that drives a far buffer already keeps it,
+      # and repair_design takes what slew is left: in R11 the second round
+      # found the first round's split nets again, with the far buffer as
+      # their one other load, and stopped on the name of a second one.
+      set split_before 0
+      foreach other [$net getITerms] {
+        if {[string match *_far_buffer [[$other getInst] getName]]} { set split_before 1 }
+      }
+      if {$split_before} continue
       set driver ""
       set others {}
       foreach other [$net getITerms] {
@@ -188,6 +209,7 @@ proc split_sram_input_nets {slew_ns} {
       set label [string map {. _ / _ [ _ ] _ \\ _} [$net getName]]
       lassign [[$driver getInst] getLocation] x y
       set buffer [odb::dbInst_create $block $master ${label}_far_buffer]
+      if {$buffer eq "NULL"} { error "eco: an instance named ${label}_far_buffer exists already" }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set far [odb::dbNet_create $block ${label}_far]
@@ -256,7 +278,7 @@ report_slack before
 # and after the third.
 set rounds 3
 set retuned {}
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round $first_round} {$round <= $rounds} {incr round} {
   # Cells that exist before the ECO are locked around detailed placement, so
   # that only new and resized cells move.
   set block [ord::get_db_block]
