@@ -227,6 +227,63 @@ proc split_sram_input_nets {slew_ns} {
   return [dict size $split]
 }
 
+# SRAM INPUT REPEATERS
+# A net into an SRAM input can still read over the slew limit once split and
+# repaired, when its driver stands far from the pin: in R11's second round
+# u_di1.u_sram/din0[29] read 1.66 ns at ss, driven by buf_4 place9301 567 um
+# away, and repair_design found such nets and changed none of them. A buf_8
+# midway between the driver and the pin drives the net's SRAM pins, so that
+# each half of the wire has its own driver. A net gets one repeater. Returns
+# the number of repeaters.
+proc repeat_sram_input_nets {slew_ns far_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set done {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || $pin eq "NULL" || [get_property $pin slew_max] <= $slew_ns} continue
+      set driver ""
+      set srams {}
+      set repeated 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        } elseif {[[[$other getInst] getMaster] getType] eq "BLOCK"} {
+          lappend srams $other
+        }
+        if {[string match *_mid_buffer [[$other getInst] getName]]} { set repeated 1 }
+      }
+      if {$driver eq "" || $repeated} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      set box [$iterm getBBox]
+      set distance [expr {(abs([$box xMin] - $dx) + abs([$box yMin] - $dy)) / double($dbu)}]
+      if {$distance < $far_um} continue
+      set label [string map {. _ / _ [ _ ] _ \\ _} [$net getName]]
+      set buffer [odb::dbInst_create $block $master ${label}_mid_buffer]
+      if {$buffer eq "NULL"} { error "eco: an instance named ${label}_mid_buffer exists already" }
+      $buffer setLocation [expr {($dx + [$box xMin]) / 2}] [expr {($dy + [$box yMin]) / 2}]
+      $buffer setPlacementStatus PLACED
+      set half [odb::dbNet_create $block ${label}_mid]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $half
+      foreach sram $srams {
+        $sram disconnect
+        $sram connect $half
+      }
+      dict set done [$net getName] 1
+      puts [format "eco: %s repeated midway, %.2f ns at %s/%s, driver %.0f um away" \
+        [$net getName] [get_property $pin slew_max] [$inst getName] [[$iterm getMTerm] getName] $distance]
+    }
+  }
+  return [dict size $done]
+}
+
 # GUIDES
 # Global routing with -allow_congestion marks the guides in an overflowed
 # gcell as congested, and the detailed router then refuses to start
@@ -275,8 +332,8 @@ report_slack before
 # further round starts from that extraction when hold, slew or capacitance
 # still fail, since a round's new and changed nets are sized on placement
 # estimates before they are routed. The loop ends at the first clean round,
-# and after the third.
-set rounds 3
+# and after the fourth.
+set rounds 4
 set retuned {}
 for {set round $first_round} {$round <= $rounds} {incr round} {
   # Cells that exist before the ECO are locked around detailed placement, so
@@ -358,6 +415,7 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   buffer_macro_pins [macro_pin_violations [antenna_violations]]
   split_sram_input_nets 1.20
   repair_design
+  repeat_sram_input_nets 1.40 200
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
 
