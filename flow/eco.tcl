@@ -186,7 +186,7 @@ proc split_sram_input_nets {slew_ns} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
       set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "" || $pin eq "NULL" || [get_property $pin slew_max] <= $slew_ns} continue
+      if {$pin eq "" || $pin eq "NULL" || [set slew [get_property $pin slew_max]] <= $slew_ns} continue
       # A net is split once. One that drives a far buffer already keeps it,
       # and repair_design takes what slew is left: in R11 the second round
       # found the first round's split nets again, with the far buffer as
@@ -221,7 +221,7 @@ proc split_sram_input_nets {slew_ns} {
       }
       dict set split [$net getName] 1
       puts [format "eco: %s split at its driver, %.2f ns at %s/%s, %d loads moved" \
-        [$net getName] [get_property $pin slew_max] [$inst getName] [[$iterm getMTerm] getName] [llength $others]]
+        [$net getName] $slew [$inst getName] [[$iterm getMTerm] getName] [llength $others]]
     }
   }
   return [dict size $split]
@@ -247,7 +247,7 @@ proc repeat_sram_input_nets {slew_ns far_um} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
       set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "" || $pin eq "NULL" || [get_property $pin slew_max] <= $slew_ns} continue
+      if {$pin eq "" || $pin eq "NULL" || [set slew [get_property $pin slew_max]] <= $slew_ns} continue
       set driver ""
       set srams {}
       set repeated 0
@@ -278,7 +278,7 @@ proc repeat_sram_input_nets {slew_ns far_um} {
       }
       dict set done [$net getName] 1
       puts [format "eco: %s repeated midway, %.2f ns at %s/%s, driver %.0f um away" \
-        [$net getName] [get_property $pin slew_max] [$inst getName] [[$iterm getMTerm] getName] $distance]
+        [$net getName] $slew [$inst getName] [[$iterm getMTerm] getName] $distance]
     }
   }
   return [dict size $done]
