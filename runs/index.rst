@@ -130,3 +130,13 @@ A dash means the stage was not reached.
      - 0 (routing, DRC)
      - 880,834 (with diodes, without fill, taps and decap)
      - r10-closure.rst
+   * - R11
+     - 3bca8e7 to 7382c25
+     - release run: flow to the ECO by make, ECO resumed after its first round, sign-off and hand-off
+     - +0.070 (sign-off)
+     - 0
+     - +0.051 (ff, sign-off)
+     - 0
+     - 0 (routing, DRC)
+     - 881,266 (with diodes, without fill, taps and decap)
+     - r11-release.rst
