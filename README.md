@@ -8,73 +8,73 @@ decodes the rate-1/2, K = 7 code with a 64-state soft Viterbi decoder, checks th
 hands decoded bytes to the MAC on the east edge, with an AHB-Lite register slave. It is
 hardened flat in sky130hd as one level, `atyrau_demod`, with eight SRAM macros, at 80 MHz.
 
-![Routed design, run R10](runs/r10-route-small.png)
+![Routed design, run R11](runs/r11-route-small.png)
 
-The design is **not signed off**. Run R10 took the RTL from synthesis to a routed database
-on a clean clone (`make signoff`), but its ECO stopped in its second round, so sign-off ran
-on the database of the ECO's first round, with a configuration of its own: no verdict yet, since its DRC check was still running when this was written; every other check has reported, and the two that fail are listed in `signoff/pending`
-(runs/r10-closure.rst). The RTL is frozen at commit 9f33971 (LANES = 16) with the fixes of
-review findings F2 and F3: later RTL changes need a reason from a report, a review or a
-failing test. The table gives every target against R10's figure, and `signoff/pending`
-lists what is still open.
+The design is **not signed off**. Sign-off on run R11, the run of release 1.0
+(doc/release-1.0.rst, runs/r11-release.rst), gives **SIGNOFF FAIL**: 27 checks pass; electrical is open (33 pins at ss over the 1.5 ns slew limit, worst 1.548 ns, and one pin 0.6 fF over its capacitance limit); antenna failed only on a pending row that no longer had a failing net under it, and passes with the row removed (`signoff run --only antenna`, run R11). Clock insertion and skew stay missed after three different attempts.
+Every open item stands in `signoff/pending` with its figure and cause. R11 ran `make
+signoff` on a clean clone from synthesis to the ECO's first round; the ECO's second round
+stopped on a fault in its script, which was fixed, and the later rounds were resumed by
+hand from the first round's database (`ECO_RESUME_ROUND`), so release 1.0 was not made by
+one `make signoff` from a clean checkout. The RTL is frozen at commit 9f33971 (LANES = 16)
+with the fixes of review findings F2 and F3: later RTL changes need a reason from a report,
+a review or a failing test. The table gives every target against R11's figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.098 ns worst setup at ss in func; shift +16.16 ns | `signoff run` slack, run R10 |
-| Hold at ss, tt and ff, both modes | no violation | +0.021 ns worst at ff, +0.088 ns at tt, +0.292 ns at ss, the same in shift | `signoff run` slack, run R10 |
-| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 224 hold buffers, 2,242 um2, 0.25% of 880,834 um2 of standard cells (fill, taps and decap left out) | cells named hold<N> in R10's database, as scripts/hold_report.tcl counts them |
-| Clock-pin slew | 150 ps at tt | passes (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R10 |
-| Slew and capacitance limits | Liberty and SDC limits at every corner | 123 pins over the slew limit at ss (worst 3.736 ns against 1.5 ns) and 5 over capacitance, left for the ECO's second round: missed | `signoff run` electrical, run R10 |
-| Antenna | no violation | 1 net at a ratio of 3140 against 3130: missed | `signoff run` antenna, run R10 |
-| Routing, DRC, LVS, parasitics | clean | routing, LVS and parasitics pass; DRC was still running on this database (it passed on R10's routed database before the ECO) | `signoff run`, run R10 |
-| Clock insertion | 3.5 ns at most per tree | clk_core 4.04 ns latest register at ss (mean 3.41 ns), clk_smp 3.70 ns, hclk 3.55 ns: missed | sign-off's register arrivals at ss (mode func), run R10 |
-| Clock skew | 0.6 ns within each domain | clk_core 0.95 ns at ss and 0.52 ns at tt (latest less earliest register), clk_smp 0.33 ns, hclk 0.70 ns at ss: missed | sign-off's register arrivals, run R10 |
-| Tree means | the three functional trees within 0.4 ns | 0.081 ns at ss, 0.071 ns at tt, 0.080 ns at ff | sign-off's register arrivals, run R10 |
-| Static IR drop | 2% per rail | 0.32% (5.70 mV) on VDD and 0.31% (5.66 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R10 |
-| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R10 |
-| SRAM address and mask pin slew | 0.1 ns | 0.097 ns worst (u_pm.u_sram/addr1[7]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R10 |
-| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.52 by 2140.64 um (1.399 to 1), die 3015.76 by 2162.40 um; 46.2% after global placement | run R07, floorplan check |
-| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R10 |
-| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,936 at LANES = 16, the smallest allowed | run R10 synthesis |
+| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.070 ns worst setup at ss in func; shift +16.15 ns | `signoff run` slack, run R11 |
+| Hold at ss, tt and ff, both modes | no violation | +0.051 ns worst at ff, +0.117 ns at tt, +0.299 ns at ss, the same in shift | `signoff run` slack, run R11 |
+| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 226 hold buffers, 2,262 um2, 0.26% of 881,266 um2 of standard cells (fill, taps and decap left out); tt hold +0.117 ns | scripts/hold_report.tcl on sign-off's extraction, run R11 |
+| Clock-pin slew | 150 ps at tt | passes (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R11 |
+| Slew and capacitance limits | Liberty and SDC limits at every corner | 33 pins over the slew limit at ss in each mode (worst 1.548 ns against 1.5 ns, on 3 nets) and 1 over capacitance (55.54 fF against 54.94 fF); none at tt or ff: missed | `signoff run` electrical, run R11 |
+| Antenna | no violation | passes (no net; the stale pending row removed, then 1 of 1 items) | `signoff run` antenna, run R11 |
+| Routing, DRC, LVS, parasitics | clean | routing, DRC (3 of 3 items, 4,628 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R11 |
+| Clock insertion | 3.5 ns at most per tree | clk_core 3.99 ns latest register at ss (mean 3.40 ns), clk_smp 3.47 ns, hclk 3.56 ns: missed | scripts/clock_report.tcl on sign-off's extraction (mode func), run R11 |
+| Clock skew | 0.6 ns within each domain | clk_core 0.91 ns at ss and 0.49 ns at tt (latest less earliest register), clk_smp 0.11 ns, hclk 0.69 ns at ss: missed | scripts/clock_report.tcl on sign-off's extraction, run R11 |
+| Tree means | the three functional trees within 0.4 ns | 0.059 ns at ss, 0.083 ns at tt, 0.085 ns at ff | scripts/clock_report.tcl on sign-off's extraction, run R11 |
+| Static IR drop | 2% per rail | 0.32% (5.70 mV) on VDD and 0.31% (5.66 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R11 |
+| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R11 |
+| SRAM address and mask pin slew | 0.1 ns | 0.097 ns worst (u_pm.u_sram/addr1[7]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R11 |
+| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.52 by 2140.64 um (1.399 to 1), die 3015.76 by 2162.40 um; 45.9% at the floorplan, 47.6% after the ECO | scripts/utilization.py, run R11 |
+| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R11 |
+| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,936 at LANES = 16, the smallest allowed | run R11 synthesis |
 | Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload |
 | Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame; 49 after a late header | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (sign-off's mutants check) | `signoff run` mutants, run R10 |
-| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R10 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (sign-off's mutants check, 2 of 2 items; six survivors listed below) | `signoff run` mutants, run R11 |
+| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R11 |
 Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
-read paths, the SRAM clock advance) are estimates.
+read paths, the SRAM clock advance, IR drop and power) are estimates.
 
 ## Status
 
-Run R10 (runs/r10-closure.rst) is the closure run after R09. Before its clock stage, two
-causes found on R09's databases were fixed and judged on R09's own placed and routed
-databases: clock-pin slew (gate copies of 10 to 12 registers, the sample clock's uncopied
-gate and SRAM clock pins at the end of long nets; now gate copies of at most 8 registers
-within 60 um and a buffer of its own at each moved SRAM clock pin, 0 of 16,674 clock pins
-over 150 ps at the clock stage) and the ECO's stop on non-orthogonal wires (its extraction
-now runs in sessions of its own). Global routing ended with no overflow and detailed
-routing with no violation and no antenna net, clock trunk included; sign-off's routing,
-LVS, DRC, antenna and parasitics checks passed on R10's routed database before the ECO.
+Run R11 (runs/r11-release.rst) repeated R10 from synthesis to detailed routing on a clean
+clone at 14 threads: 84,936 cells, the clock stage's figures, no global-route overflow and
+no detailed-route violation, the clock trunk included. Its ECO, with the nets that the
+repair makes or changes now estimated from placement rather than left without wire, took
+the worst slew from R10's 3.74 ns to 1.72 ns in its first round and left no antenna net.
+Its second round stopped on the name of a second far buffer (a net that drives one is now
+split only once). Resumed by hand, the second round left 43 slew misses at SRAM data
+inputs whose drivers stood 570 to 700 um away, which repair_design found and did not
+change; the third round put a repeater midway on 15 such nets, and the third and fourth
+rounds ended on the ECO's own extraction with setup +0.07 ns, hold +0.051 ns, 33 slew
+misses (worst 1.55 ns at an antenna diode) and no capacitance miss.
 
-The ECO's first round split 41 SRAM data-input nets at their drivers (the SRAM pin had
-shared a net with logic on the far side of its macro), repaired timing and slew, and left
-one antenna net and 123 slew and 5 capacitance misses for its second round, which was
-stopped after over 20 minutes in filler removal (the detailed router's callbacks; fillers
-now go in once, after the last round). Sign-off ran on the first round's database:
+Sign-off on R11's ECO database (`make -o eco signoff SIGNOFF_ARGS="--record -j 12"`, 4,628
+s to its last check): setup +0.070 ns and hold +0.051 ns pass in both modes at ss, tt and
+ff; clock-pin slew, routing, DRC, LVS, parasitics, IR drop, the logic checks (equivalence,
+RTL match, structure, crossings), gate-level simulation, mutants and coverage pass, 27
+checks in all. Antenna failed only on its pending row, since no net breaks the rule any
+longer; with the row removed it passes. Electrical stays open. The own checks pass but for
+the clock report, which fails on insertion and skew as listed: scan shift (8 chains of
+2,082 flops), four-state reset, hold (tt +0.117 ns, 226 hold buffers, 0.26% of cell area),
+SRAM address and mask pin slew (0.097 ns worst) and utilization.
 
-setup +0.098 ns and hold +0.021 ns pass in both modes at ss, tt and ff; clock-pin slew,
-routing, LVS, parasitics, IR drop, the logic checks (equivalence, RTL match, structure,
-crossings), gate-level simulation, mutants and coverage pass; DRC was still running (it passed on the routed database before the ECO). Two checks fail,
-both listed in `signoff/pending`: electrical (123 pins over the slew limit at ss, worst a
-register's D input at 3.736 ns behind a repeater that the first round sized on wire-load
-estimates, and 5 capacitance misses) and antenna (one net at a ratio of 3140 against 3130).
-The SRAM address and mask pins meet 0.1 ns (0.097 ns worst). Clock insertion (4.04 ns
-latest clk_core register at ss) and skew (0.95 ns) stay missed after three attempts, with
-their cause in `signoff/pending`.
-
-The hand-off views (`make handoff-views`) were built from the same database and read back
-with their consumers, once the netlist kept the antenna diodes that the SPEF names.
-Integration tables in doc/integration.rst come from that database.
+The hand-off views (`make -o eco handoff`) were built from R11's ECO database and read back
+with their consumers; with each Liberty model now written before the driving cells are set,
+the models' port slacks lie within 0.09 ns of the netlist (0.40 ns before). The hold
+report (`make -o eco hold-document RUN=R11`) and the integration tables come from the same
+database.
 
 Known weaknesses, found by reasoning or by probes and not fixed:
 - A refine period that ends on the first chip of a two-chip slot still costs the first
@@ -99,16 +99,14 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   reset_core. A chip count left run down in WAIT is caught by run phr_wait, in which channel
   1 receives a good frame after a frame aborted while it waited for its header result (the
   draw puts that mutant on channel 1 alone).
-- Two flow changes made after R10's clock stage have not run through a whole flow: the
-  own buffer of a moved SRAM clock pin is named apart from its net (R10's netlist had a
-  cell and a wire of one name, renamed on a copy for sign-off), and the ECO places filler
-  cells once, after its last round.
-- The ECO's first repair works on the parasitics of the routed database, so repeaters that
-  repair_design adds are sized on wire-load estimates; in R10 one of them (wire11773) drove
-  0.20 pF against 0.08 pF after routing. The second round exists for these, and R10 did
-  not reach it.
+- The ECO's repair does not clear every slew miss: in R11, 33 pins over the limit at ss
+  after its fourth round (worst 1.55 ns at an antenna diode), on nets that repair_design
+  finds and leaves unchanged. The repeater rule covers only SRAM inputs with far drivers.
+- Release 1.0's ECO was resumed by hand after its first round; one `make signoff` of the
+  release commit from a clean checkout has not been run, and would give a different
+  database (its first round takes the repeaters too).
 - Cells in the routing row along each SRAM face are moved out before global routing
-  (flow/hooks/pre_global_route.tcl, 619 cells in R10). A placement blockage over that row
+  (flow/hooks/pre_global_route.tcl, 619 cells in R10 and R11). A placement blockage over that row
   in the floorplan would keep them out in the first place.
 - Icarus 13 refuses the unpacked array parameters in corr_bank.sv and corr_cordic.sv and
   stops on the struct arrays of frame_ctrl.sv, so scripts/xprop_sim.py simulates the RTL as
@@ -117,12 +115,10 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   phr_wait in place of phr_cut its twelve runs took 58 s in all on a machine with a load of
   about 14 (`signoff run --only design,bench`).
 
-CI (`.ci/run`) passed on a clean clone of commit 0392b89 with an empty HOME, 10 steps of
-10, in 40 minutes at the lowest scheduling priority beside a flow run. The function checks
-(mutants and coverage included) run beside the flow, which places without timing in CI:
-the flow took 16 minutes and the function checks 35. A clean-clone run of commit efca1fd
-on a less loaded machine took 26 minutes; its early sign-off step failed on the SDC, which
-commit 0392b89 fixed.
+CI (`.ci/run`) passed on a clean clone of commit 44846ad with an empty HOME, 10 steps of
+10, in 1,535 s (26 minutes) at the lowest scheduling priority beside R11's global placement:
+the flow step (placement without timing) took 904 s and the function checks (mutants and
+coverage included) 1,224 s beside it.
 
 ## Using it
 
