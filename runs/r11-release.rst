@@ -276,6 +276,12 @@ worst port slacks lie within 0.09 ns of the netlist timed without derates at eve
 and mode; R10's models, written with the driving cells, read up to 0.18 ns pessimistic for
 input setup and 0.10 ns optimistic for output hold at ss.
 
+The hold document (``make -o eco hold-document RUN=R11``, written to
+``build/handoff/hold_report.rst``) ran the own hold script on the hand-off SPEF: its worst
+hold equals sign-off's in both modes at every corner (+0.299 ns at ss, +0.117 ns at tt,
++0.051 ns at ff), and ``make signoff``'s own checks ended with status 1 on the clock report
+alone, as listed above.
+
 .. image:: r11-route.png
 
 Not run on R11: one ``make signoff`` and one ``make handoff`` from a clean checkout of the
