@@ -54,8 +54,8 @@ no detailed-route violation, the clock trunk included. Its ECO, with the nets th
 repair makes or changes now estimated from placement rather than left without wire, took
 the worst slew from R10's 3.74 ns to 1.72 ns in its first round and left no antenna net.
 Its second round stopped on the name of a second far buffer (a net that drives one is now
-split only once). Resumed by hand, the second round left 43 slew misses at SRAM data
-inputs whose drivers stood 570 to 700 um away, which repair_design found and did not
+split only once). Resumed by hand, the second round left 43 slew misses, the worst at SRAM
+data inputs whose drivers stood 570 to 700 um away, which repair_design found and did not
 change; the third round put a repeater midway on 15 such nets, and the third and fourth
 rounds ended on the ECO's own extraction with setup +0.07 ns, hold +0.051 ns, 33 slew
 misses (worst 1.55 ns at an antenna diode) and no capacitance miss.
