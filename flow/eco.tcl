@@ -167,6 +167,42 @@ proc buffer_macro_pins {pins} {
   return $touched
 }
 
+# SRAM data and address inputs that read over slew_ns at the slow corner, as
+# {inst iterm net slew}, in the database's order.
+proc sram_inputs_over {slew_ns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || $pin eq "NULL" || [set slew [get_property $pin slew_max]] <= $slew_ns} continue
+      lappend found [list $inst $iterm $net $slew]
+    }
+  }
+  return $found
+}
+
+# A buf_8 named <net>_<suffix>_buffer at (x, y) in database units, driven by
+# net, takes the given loads on a new net <net>_<suffix>.
+proc buffer_loads {net suffix x y loads} {
+  set block [ord::get_db_block]
+  set label [string map {. _ / _ [ _ ] _ \\ _} [$net getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${label}_${suffix}_buffer]
+  if {$buffer eq "NULL"} { error "eco: an instance named ${label}_${suffix}_buffer exists already" }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${label}_$suffix]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach load $loads {
+    $load disconnect
+    $load connect $branch
+  }
+}
+
 # SRAM INPUT LOADS
 # A register at an SRAM face that also feeds logic on the far side of the
 # macro drives both on one net, so the SRAM pin beside it sees the slew of
@@ -177,52 +213,34 @@ proc buffer_macro_pins {pins} {
 # count as changed, so their nets are routed again.
 proc split_sram_input_nets {slew_ns} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
   set split {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [dict exists $split [$net getName]]} continue
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "" || $pin eq "NULL" || [set slew [get_property $pin slew_max]] <= $slew_ns} continue
-      # A net is split once. One that drives a far buffer already keeps it,
-      # and repair_design takes what slew is left: in R11 the second round
-      # found the first round's split nets again, with the far buffer as
-      # their one other load, and stopped on the name of a second one.
-      set split_before 0
-      foreach other [$net getITerms] {
-        if {[string match *_far_buffer [[$other getInst] getName]]} { set split_before 1 }
-      }
-      if {$split_before} continue
-      set driver ""
-      set others {}
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
-        } elseif {[[[$other getInst] getMaster] getType] ne "BLOCK"} {
-          lappend others $other
-        }
-      }
-      if {$driver eq "" || ![llength $others]} continue
-      set label [string map {. _ / _ [ _ ] _ \\ _} [$net getName]]
-      lassign [[$driver getInst] getLocation] x y
-      set buffer [odb::dbInst_create $block $master ${label}_far_buffer]
-      if {$buffer eq "NULL"} { error "eco: an instance named ${label}_far_buffer exists already" }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set far [odb::dbNet_create $block ${label}_far]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $far
-      foreach other $others {
-        $other disconnect
-        $other connect $far
-      }
-      dict set split [$net getName] 1
-      puts [format "eco: %s split at its driver, %.2f ns at %s/%s, %d loads moved" \
-        [$net getName] $slew [$inst getName] [[$iterm getMTerm] getName] [llength $others]]
+  foreach entry [sram_inputs_over $slew_ns] {
+    lassign $entry inst iterm net slew
+    if {[dict exists $split [$net getName]]} continue
+    # A net is split once. One that drives a far buffer already keeps it,
+    # and repair_design takes what slew is left: in R11 the second round
+    # found the first round's split nets again, with the far buffer as
+    # their one other load, and stopped on the name of a second one.
+    set split_before 0
+    foreach other [$net getITerms] {
+      if {[string match *_far_buffer [[$other getInst] getName]]} { set split_before 1 }
     }
+    if {$split_before} continue
+    set driver ""
+    set others {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } elseif {[[[$other getInst] getMaster] getType] ne "BLOCK"} {
+        lappend others $other
+      }
+    }
+    if {$driver eq "" || ![llength $others]} continue
+    lassign [[$driver getInst] getLocation] x y
+    buffer_loads $net far $x $y $others
+    dict set split [$net getName] 1
+    puts [format "eco: %s split at its driver, %.2f ns at %s/%s, %d loads moved" \
+      [$net getName] $slew [$inst getName] [[$iterm getMTerm] getName] [llength $others]]
   }
   return [dict size $split]
 }
@@ -238,50 +256,161 @@ proc split_sram_input_nets {slew_ns} {
 proc repeat_sram_input_nets {slew_ns far_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
   set done {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "" || $pin eq "NULL" || [set slew [get_property $pin slew_max]] <= $slew_ns} continue
-      set driver ""
-      set srams {}
-      set repeated 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
-        } elseif {[[[$other getInst] getMaster] getType] eq "BLOCK"} {
-          lappend srams $other
-        }
-        if {[string match *_mid_buffer [[$other getInst] getName]]} { set repeated 1 }
+  foreach entry [sram_inputs_over $slew_ns] {
+    lassign $entry inst iterm net slew
+    if {[dict exists $done [$net getName]]} continue
+    set driver ""
+    set srams {}
+    set repeated 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } elseif {[[[$other getInst] getMaster] getType] eq "BLOCK"} {
+        lappend srams $other
       }
-      if {$driver eq "" || $repeated} continue
-      lassign [[$driver getInst] getLocation] dx dy
-      set box [$iterm getBBox]
-      set distance [expr {(abs([$box xMin] - $dx) + abs([$box yMin] - $dy)) / double($dbu)}]
-      if {$distance < $far_um} continue
-      set label [string map {. _ / _ [ _ ] _ \\ _} [$net getName]]
-      set buffer [odb::dbInst_create $block $master ${label}_mid_buffer]
-      if {$buffer eq "NULL"} { error "eco: an instance named ${label}_mid_buffer exists already" }
-      $buffer setLocation [expr {($dx + [$box xMin]) / 2}] [expr {($dy + [$box yMin]) / 2}]
-      $buffer setPlacementStatus PLACED
-      set half [odb::dbNet_create $block ${label}_mid]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $half
-      foreach sram $srams {
-        $sram disconnect
-        $sram connect $half
-      }
-      dict set done [$net getName] 1
-      puts [format "eco: %s repeated midway, %.2f ns at %s/%s, driver %.0f um away" \
-        [$net getName] $slew [$inst getName] [[$iterm getMTerm] getName] $distance]
+      if {[string match *_mid_buffer [[$other getInst] getName]]} { set repeated 1 }
     }
+    if {$driver eq "" || $repeated} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set box [$iterm getBBox]
+    set distance [expr {(abs([$box xMin] - $dx) + abs([$box yMin] - $dy)) / double($dbu)}]
+    if {$distance < $far_um} continue
+    buffer_loads $net mid [expr {($dx + [$box xMin]) / 2}] [expr {($dy + [$box yMin]) / 2}] $srams
+    dict set done [$net getName] 1
+    puts [format "eco: %s repeated midway, %.2f ns at %s/%s, driver %.0f um away" \
+      [$net getName] $slew [$inst getName] [[$iterm getMTerm] getName] $distance]
   }
   return [dict size $done]
+}
+
+# DRIVER SIZES
+# The slew limit of both modes' constraints (set_max_transition).
+set slew_limit_ns 1.5
+# repair_design leaves a net whose driver reads inside the slew limit while
+# its far loads, on the extracted wire, read over it. In R11 three buf_2
+# placement buffers each drove a register 500 to 600 um away with nine to
+# eleven antenna diodes beside it: 1.47 to 1.50 ns at the driver and 1.50 to
+# 1.55 ns at the loads at ss; repair_design counted them in its third and
+# fourth rounds and changed nothing. nor3_2 _116265_ drove 55.5 fF against
+# its 54.9 fF limit and was left the same way. repair_design estimates the
+# nets that it looks at again from placement, and on that estimate they
+# pass. On R11's extraction, buf_4 in place of the first buf_2 gave 0.94 ns
+# at its loads. So before any other edit of a round, while every net still
+# has its extraction, each driver of a pin that the slew or capacitance
+# report names takes the next stronger cell of its kind (the same name with
+# a larger drive suffix), up to six steps, until the report no longer names
+# its net. Nets into SRAM inputs are left to the split and the repeater
+# below; clock cells, SRAM outputs and cells without a stronger kind are
+# printed and left. Returns the number of cells resized; they count as
+# changed, so they are legalised and their nets are routed again.
+proc limit_violations {} {
+  # Slew is read against the limit less 0.03 ns, since the ECO's extraction
+  # and sign-off's need not agree to the picosecond: R11's test round from
+  # its fourth round's database left ANTENNA_6512/DIODE at 1.50 ns, met by
+  # less than 5 ps. The constraint's own limit is set again after the report.
+  set_max_transition [expr {$::slew_limit_ns - 0.03}] [current_design]
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set_max_transition $::slew_limit_ns [current_design]
+  # The list of violators left out R11's one capacitance miss at the slow
+  # corner (_116265_/Y), which the report of the worst pin marks VIOLATED, so
+  # the worst pin is read as well.
+  with_output_to_variable worst { report_check_types -max_capacitance }
+  append text \n [join [lsearch -all -inline [split $worst \n] {*(VIOLATED)}] \n]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s|^-+$} $line]} continue
+    # The repair judges nothing: sign-off reads the limits again. A line that
+    # this reader does not know is printed and the ECO goes on.
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
+      puts "eco: warning, unread line in the limit report: $line"
+      continue
+    }
+    if {$pin ni $found} { lappend found $pin }
+  }
+  return $found
+}
+
+proc violation_driver {pin} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin]
+  set name [string range $pin 0 $slash-1]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} {
+    # A port of the block: its net's driver is found the same way.
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} { puts "eco: warning, no instance or port for $pin"; return NULL }
+    set net [$bterm getNet]
+  } else {
+    set iterm [$inst findITerm [string range $pin $slash+1 end]]
+    if {$iterm eq "NULL"} { puts "eco: warning, no pin $pin"; return NULL }
+    if {[$iterm isOutputSignal]} { return $inst }
+    set net [$iterm getNet]
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return NULL
+}
+
+proc drives_sram_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && [[[$other getInst] getMaster] getType] eq "BLOCK"} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.+)_([0-9]+)$} [$master getName] -> kind size]} { return NULL }
+  set best NULL
+  set best_size 0
+  foreach candidate [[$master getLib] getMasters] {
+    if {![regexp "^[string map {. \\.} $kind]_(\[0-9\]+)\$" [$candidate getName] -> other]} continue
+    if {$other > $size && ($best eq "NULL" || $other < $best_size)} {
+      set best $candidate
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+proc upsize_weak_drivers {} {
+  set resized {}
+  set left {}
+  for {set step 1} {$step <= 6} {incr step} {
+    set drivers {}
+    foreach pin [limit_violations] {
+      set inst [violation_driver $pin]
+      if {$inst eq "NULL"} { dict set left $pin "no driver"; continue }
+      set master [$inst getMaster]
+      if {[$master getType] eq "BLOCK" || [regexp {clkbuf|clkinv|dlclkp|sdlclkp} [$master getName]]} {
+        dict set left [$inst getName] [$master getName]
+        continue
+      }
+      if {[drives_sram_input $inst]} continue
+      dict set drivers [$inst getName] $inst
+    }
+    if {![dict size $drivers]} break
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [$inst getMaster]
+      set stronger [stronger_master $master]
+      if {$stronger eq "NULL"} { dict set left $name [$master getName]; continue }
+      replace_cell $name [$stronger getName]
+      puts "eco: $name [$master getName] -> [$stronger getName] for its slew or capacitance limit"
+      dict set resized $name 1
+      incr changed
+    }
+    if {!$changed} break
+  }
+  dict for {name why} $left {
+    if {![dict exists $resized $name]} { puts "eco: $name ($why) left over a limit" }
+  }
+  return [dict size $resized]
 }
 
 # GUIDES
@@ -412,6 +541,7 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   # The antenna scan reads the routed wires, so it runs before the split,
   # which leaves the split nets' old wires in place until they are routed
   # again.
+  upsize_weak_drivers
   buffer_macro_pins [macro_pin_violations [antenna_violations]]
   split_sram_input_nets 1.20
   repair_design
@@ -518,6 +648,10 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   set hold_ns [expr {[sta::worst_slack_cmd min] * 1e9}]
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
+  # The count can leave out a pin that the worst-pin report marks VIOLATED
+  # (R11: _116265_/Y at 55.5 fF against 54.9 fF, counted 0, failed sign-off).
+  with_output_to_variable worst { report_check_types -max_capacitance }
+  if {$cap_misses == 0 && [string match {*(VIOLATED)*} $worst]} { set cap_misses 1 }
   puts [format "eco: round %d ends with hold %.3f ns, %d slew and %d capacitance misses" $round $hold_ns $slew_misses $cap_misses]
   if {$hold_ns >= 0 && $slew_misses == 0 && $cap_misses == 0} break
 }
