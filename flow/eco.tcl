@@ -305,11 +305,14 @@ set slew_limit_ns 1.5
 # printed and left. Returns the number of cells resized; they count as
 # changed, so they are legalised and their nets are routed again.
 proc limit_violations {} {
-  # Slew is read against the limit less 0.03 ns, since the ECO's extraction
-  # and sign-off's need not agree to the picosecond: R11's test round from
-  # its fourth round's database left ANTENNA_6512/DIODE at 1.50 ns, met by
-  # less than 5 ps. The constraint's own limit is set again after the report.
-  set_max_transition [expr {$::slew_limit_ns - 0.03}] [current_design]
+  # Slew is read against the limit less 0.25 ns, since the round's later
+  # edits load the nets further: its antenna passes put diodes on long nets.
+  # A first round on R11's routed database, read against the limit less
+  # 0.03 ns, upsized 20 drivers and still ended with 13 pins over the limit
+  # (worst ANTENNA_6512/DIODE at 1.62 ns) and place8220/X at 0.21 pF against
+  # 0.20 pF, all on nets whose loads had read under 1.47 ns at its start.
+  # The constraint's own limit is set again after the report.
+  set_max_transition [expr {$::slew_limit_ns - 0.25}] [current_design]
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
   set_max_transition $::slew_limit_ns [current_design]
   # The list of violators left out R11's one capacitance miss at the slow
