@@ -619,8 +619,10 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
     # it saw 144 nets where check_antennas saw 10 (R09), put in 353 diodes and
     # left the router 6,290 violations to clear.
     # A pass whose violations include SRAM input pins buffers those pins and
-    # routes their nets again; the others take diodes.
-    for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+    # routes their nets again; the others take diodes. R12's first round
+    # took three passes (40 and 14 diodes) and left net cb1_rd_en at a met4
+    # side-area ratio of 6,695 against 4,869, so a round takes up to five.
+    for {set pass 1} {$pass <= 5 && [check_antennas]} {incr pass} {
       set pins [macro_pin_violations [antenna_violations]]
       if {[llength $pins]} {
         global_route -start_incremental -allow_congestion
@@ -641,7 +643,7 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   } else {
     global_route -end_incremental -allow_congestion
   }
-  check_antennas -report_file $reports/7_eco_antennas.log
+  set antenna_left [check_antennas -report_file $reports/7_eco_antennas.log]
 
 
   # EXTRACTION
@@ -655,8 +657,12 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   # (R11: _116265_/Y at 55.5 fF against 54.9 fF, counted 0, failed sign-off).
   with_output_to_variable worst { report_check_types -max_capacitance }
   if {$cap_misses == 0 && [string match {*(VIOLATED)*} $worst]} { set cap_misses 1 }
-  puts [format "eco: round %d ends with hold %.3f ns, %d slew and %d capacitance misses" $round $hold_ns $slew_misses $cap_misses]
-  if {$hold_ns >= 0 && $slew_misses == 0 && $cap_misses == 0} break
+  # A net left over an antenna rule also takes a further round, whose
+  # antenna passes start again (R12's first round ended with one, and the
+  # loop ended on slew, capacitance and hold alone).
+  puts [format "eco: round %d ends with hold %.3f ns, %d slew and %d capacitance misses, %d antenna nets" \
+    $round $hold_ns $slew_misses $cap_misses $antenna_left]
+  if {$hold_ns >= 0 && $slew_misses == 0 && $cap_misses == 0 && $antenna_left == 0} break
 }
 
 # FILL CELLS
