@@ -140,3 +140,13 @@ A dash means the stage was not reached.
      - 0 (routing, DRC)
      - 881,266 (with diodes, without fill, taps and decap)
      - r11-release.rst
+   * - R12
+     - f228678 to b0f9c77
+     - release run: make signoff and make handoff on a clean clone, the ECO in one session
+     - +0.062 (sign-off)
+     - 0
+     - +0.051 (ff, sign-off)
+     - 0
+     - 0 (routing, DRC)
+     - 881,432 (with diodes, without fill, taps and decap)
+     - r12-release.rst
