@@ -150,3 +150,13 @@ A dash means the stage was not reached.
      - 0 (routing, DRC)
      - 881,432 (with diodes, without fill, taps and decap)
      - r12-release.rst
+   * - R13
+     - 9cede7a
+     - ECO and sign-off of 9cede7a on R12's stages up to finishing (inputs' hashes equal), then hand-off
+     - +0.062 (sign-off)
+     - 0
+     - +0.051 (ff, sign-off)
+     - 0
+     - 0 (routing, DRC); SIGNOFF PASS
+     - 881,459 (with diodes, without fill, taps and decap)
+     - r13-eco-signoff.rst
