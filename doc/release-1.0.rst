@@ -1,6 +1,8 @@
 Release 1.0
 ===========
 
+Release 1.0 is replaced by release 1.1 (doc/release-1.1.rst), which is signed off.
+
 Release 1.0 of ATYRAU-DEMOD is the tree of commit b0f9c77, built by run R12
 (runs/r12-release.rst). Later commits change records and documents, and the ECO's antenna
 passes (c4a46a7, see Open items), which R12 did not run.

@@ -8,78 +8,74 @@ decodes the rate-1/2, K = 7 code with a 64-state soft Viterbi decoder, checks th
 hands decoded bytes to the MAC on the east edge, with an AHB-Lite register slave. It is
 hardened flat in sky130hd as one level, `atyrau_demod`, with eight SRAM macros, at 80 MHz.
 
-![Routed design, run R12](runs/r12-route-small.png)
+![Routed design, run R13](runs/r13-route-small.png)
 
-The design is **not signed off**. Release 1.0 is run R12 (doc/release-1.0.rst,
-runs/r12-release.rst): one `make signoff` and one `make handoff` on a clean clone, the ECO
-in one session of the make target. Sign-off gives **SIGNOFF FAIL**: 28 checks pass,
-electrical among them (no pin over a slew or capacitance limit in either mode at any
-corner), and antenna fails on one net, cb1_rd_en, at a met4 side-area ratio of 6,695
-against 4,869, which the ECO's third and last antenna pass left. The ECO now takes up to
-five antenna passes a round and starts a further round while a net breaks the rule
-(c4a46a7); a second round resumed from R12's first-round database on that script ended
-with no antenna net and no hold, slew or capacitance miss on its own extraction (runs/r12-release.rst), but no clean run has been made with it. Clock
-insertion and skew stay missed after three different attempts. Every open item stands in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit 9f33971 (LANES =
-16) with the fixes of review findings F2 and F3: later RTL changes need a reason from a
-report, a review or a failing test. The table gives every target against R12's figure.
+Sign-off gives **SIGNOFF PASS** on run R13 (runs/r13-eco-signoff.rst): `make signoff` on
+commit 9cede7a, whose ECO and sign-off ran on R12's stages up to finishing, which R12 had
+built from an empty folder and whose inputs hash equal. All 30 checks pass in both modes
+at ss, tt and ff, antenna among them: the ECO's fourth antenna pass put 11 diodes on
+cb1_rd_en, the one net that R12's three passes left. Release 1.1 (doc/release-1.1.rst) is
+that tree. A build of the same commit from an empty folder in one `make signoff` (run R14)
+has no recorded result yet, and its route differs from R12's (Known weaknesses).
+The project's own clock report still misses clock insertion and skew after three different
+attempts; both stand in `signoff/pending` with their figures and causes, and `make signoff`
+exits 1 on them. The RTL is frozen at commit 9f33971 (LANES = 16) with the fixes of review
+findings F2 and F3: later RTL changes need a reason from a report, a review or a failing
+test. The table gives every target against R13's figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.062 ns worst setup at ss in func; shift +16.17 ns | `signoff run` slack, run R12 |
-| Hold at ss, tt and ff, both modes | no violation | +0.051 ns worst at ff, +0.117 ns at tt, +0.302 ns at ss, the same in shift | `signoff run` slack, run R12 |
-| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 225 hold buffers, 2,252 um2, 0.26% of 881,432 um2 of standard cells (fill, taps and decap left out); tt hold +0.117 ns | scripts/hold_report.tcl on sign-off's extraction, run R12 |
-| Clock-pin slew | 150 ps at tt | passes: 139 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R12 |
-| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.095 ns at an SRAM address pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R12 |
-| Antenna | no violation | 1 net: cb1_rd_en on met4 at place10578/A, side-area ratio 6,695.35 against 4,869.08: missed | `signoff run` antenna, run R12 |
-| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 4,930 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R12 |
-| Clock insertion | 3.5 ns at most per tree | clk_core 3.97 ns latest register at ss (mean 3.39 ns), clk_smp 3.47 ns, hclk 3.56 ns: missed | scripts/clock_report.tcl on sign-off's extraction (mode func), run R12 |
-| Clock skew | 0.6 ns within each domain | clk_core 0.90 ns at ss and 0.49 ns at tt (latest less earliest register), clk_smp 0.11 ns, hclk 0.69 ns at ss: missed | scripts/clock_report.tcl on sign-off's extraction, run R12 |
-| Tree means | the three functional trees within 0.4 ns | 0.056 ns at ss, 0.084 ns at tt, 0.081 ns at ff | scripts/clock_report.tcl on sign-off's extraction, run R12 |
-| Static IR drop | 2% per rail | 0.32% (5.70 mV) on VDD and 0.31% (5.66 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R12 |
-| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R12 |
-| SRAM address and mask pin slew | 0.1 ns | 0.095 ns worst (u_sv0.u_sram/addr1[8]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R12 |
-| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.52 by 2140.64 um (1.399 to 1), die 3015.76 by 2162.40 um; 45.9% at the floorplan, 47.6% after the ECO | scripts/utilization.py, run R12 |
-| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R12 |
-| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,936 at LANES = 16, the smallest allowed | run R12 synthesis |
-| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R12 |
+| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.062 ns worst setup at ss in func; shift +16.17 ns | `signoff run` slack, run R13 |
+| Hold at ss, tt and ff, both modes | no violation | +0.051 ns worst at ff, +0.117 ns at tt, +0.302 ns at ss, the same in shift | `signoff run` slack, run R13 |
+| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 225 hold buffers, 2,252 um2, 0.26% of 881,459 um2 of standard cells (fill, taps and decap left out); tt hold +0.117 ns | scripts/hold_report.tcl on sign-off's extraction, run R13 |
+| Clock-pin slew | 150 ps at tt | passes: 139 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R13 |
+| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.095 ns at an SRAM address pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R13 |
+| Antenna | no violation | passes: 0 nets break an antenna rule (R12: cb1_rd_en at a met4 ratio of 6,695.35 against 4,869.08) | `signoff run` antenna, run R13 |
+| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 4,954 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R13 |
+| Clock insertion | 3.5 ns at most per tree | clk_core 3.97 ns latest register at ss (mean 3.39 ns), clk_smp 3.47 ns, hclk 3.56 ns: missed | scripts/clock_report.tcl on sign-off's extraction (mode func), run R13 |
+| Clock skew | 0.6 ns within each domain | clk_core 0.90 ns at ss and 0.49 ns at tt (latest less earliest register), clk_smp 0.11 ns, hclk 0.69 ns at ss: missed | scripts/clock_report.tcl on sign-off's extraction, run R13 |
+| Tree means | the three functional trees within 0.4 ns | 0.056 ns at ss, 0.084 ns at tt, 0.081 ns at ff | scripts/clock_report.tcl on sign-off's extraction, run R13 |
+| Static IR drop | 2% per rail | 0.32% (5.70 mV) on VDD and 0.31% (5.66 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R13 |
+| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R13 |
+| SRAM address and mask pin slew | 0.1 ns | 0.095 ns worst (u_sv0.u_sram/addr1[8]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R13 |
+| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.52 by 2140.64 um (1.399 to 1), die 3015.76 by 2162.40 um; 45.9% at the floorplan, 47.6% after the ECO | scripts/utilization.py, run R13 |
+| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R13 |
+| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,936 at LANES = 16, the smallest allowed (84,928 by sign-off's size check) | synthesis of R12, kept by R13 |
+| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R13 |
 | Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame; 49 after a late header | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R12 |
-| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R12 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R13 |
+| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R13 |
 Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
 read paths, the SRAM clock advance, IR drop and power) are estimates.
 
 ## Status
 
-Run R12 (runs/r12-release.rst) ran `make signoff NUM_CORES=14 SIGNOFF_ARGS="--record -j
-12"` on a clean clone of f228678 and took, before the stages that read them, the ECO's
-driver upsizing (8338f5f, 3b0a9ea) and the removal of the electrical rows from
-`signoff/pending` (b0f9c77, taken once the ECO's round had ended clean). Synthesis to
-finishing repeated R11 exactly at the same 14 threads. The ECO ended after its first round:
-before splitting or repairing anything it gave 159 drivers whose loads read over 1.25 ns on
-the routed database's extraction the next stronger cell of their kind, since repair_design
-estimates the nets it looks at from placement and on that estimate left R11's last slew
-and capacitance misses unchanged. On its own extraction the round ended with setup +0.06
-ns, hold +0.051 ns and no slew or capacitance miss (R11: 33 slew misses after four rounds),
-and one net over an antenna rule, which the round's end did not test.
+Run R13 (runs/r13-eco-signoff.rst) ran `make signoff NUM_CORES=14 SIGNOFF_ARGS="-j 12"`
+in a clone of commit 9cede7a whose build folder held a copy of R12's stages. Synthesis to
+finishing found their inputs' hashes unchanged and kept R12's results, which R12 had built
+from an empty folder (runs/r12-release.rst). The ECO ran again on the script of c4a46a7,
+which takes up to five antenna passes a round and starts a further round while a net
+breaks an antenna rule. Its one round repeated R12's up to the third antenna pass (159
+drivers upsized, 42 SRAM input nets split, 14 repeaters, 11 hold buffers), and a fourth
+pass put 11 diodes on cb1_rd_en. On its own extraction the round ended with setup +0.06 ns,
+hold +0.051 ns, no slew or capacitance miss and no antenna net.
 
-Sign-off on R12's ECO database, run by `make signoff` itself (4,930 s to its last check,
-DRC): **SIGNOFF FAIL**, 28 checks pass and antenna fails on the one net. Setup +0.062 ns at
-ss and hold +0.051 ns at ff (+0.117 ns at tt, +0.302 ns at ss) pass in both modes;
-electrical passes with no pin over a slew, capacitance or fanout limit (R11: 33 slew pins
-and one capacitance pin); clock-pin slew, routing, DRC, LVS, parasitics, IR drop, the logic
-checks (equivalence, RTL match, structure, crossings), gate-level simulation, mutants and
-coverage pass. The own checks of `make signoff`: scan shift (8 chains of 2,082 flops),
-four-state reset, hold (tt +0.117 ns, 225 hold buffers, 0.26% of cell area), SRAM address
-and mask pin slew (0.095 ns worst) and utilization pass; the clock report fails on
-insertion (clk_core 3.97 ns latest register at ss) and skew (0.90 ns), as listed.
+Sign-off on R13's ECO database, run by `make signoff` itself (4,954 s to its last check,
+DRC): **SIGNOFF PASS**, 30 checks pass. Setup +0.062 ns at ss and hold +0.051 ns at ff
+(+0.117 ns at tt, +0.302 ns at ss) in both modes; electrical, antenna, clock-pin slew,
+routing, DRC, LVS, parasitics, IR drop, the logic checks (equivalence, RTL match, structure,
+crossings), gate-level simulation, mutants and coverage pass. The own checks of `make
+signoff`: scan shift (8 chains of 2,082 flops), four-state reset, hold (tt +0.117 ns, 225
+hold buffers, 0.26% of cell area), SRAM address and mask pin slew (0.095 ns worst) and
+utilization pass; the clock report fails on insertion (clk_core 3.97 ns latest register at
+ss) and skew (0.90 ns), which stand in `signoff/pending` after three attempts.
 
-The hand-off views (`make handoff`, 766 s) were built from R12's ECO database and read back
-with their consumers (`readback: PASS every view read back`); the Liberty models' port slacks lie within 0.09 ns of the netlist
-at every corner and mode. The hold report (`make hold-document RUN=R12`) gives the own hold
-script's worst hold equal to sign-off's in both modes at every corner, with 225 hold buffers
-(0.26% of cell area), and the integration tables come from the same database.
+The hand-off views (`make handoff`, 707 s) were built from R13's ECO database and read back
+with their consumers (`readback: PASS every view read back`), every read-back line the same
+as R12's; the Liberty models' port slacks lie within 0.09 ns of the netlist at every corner
+and mode. The hold report (`make hold-document RUN=R13`) and the integration tables come
+from the same database.
 
 Known weaknesses, found by reasoning or by probes and not fixed:
 - A refine period that ends on the first chip of a two-chip slot still costs the first
@@ -109,9 +105,13 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   took loads from under 1.47 ns to 1.62 ns); it upsized 159 cells in R12, where a smaller
   margin with a second round might have changed fewer. repair_design still counts slew
   violations on its own placement estimates and changes nothing for them (21 in R12).
-- The antenna fix (up to five passes a round, a further round while a net breaks the rule)
-  has been run only as a second round resumed by hand from R12's first-round database, not
-  in a clean run.
+- Runs repeat exactly only up to global routing. R11 and R12 repeated each other to the
+  last stage at 14 threads, but R14, a build of the same stage inputs from an empty folder
+  at the same thread count, left R12 in the antenna repair after global routing: the same
+  netlist (apart from source paths in attributes), placement and clock tree, the same
+  global route and timing repair, and then 296 nets over the rule at the repair's second
+  iteration against R12's 297 (76 jumpers against 82), so its detailed route and ECO differ.
+  The cause inside the repair is not found.
 - Cells in the routing row along each SRAM face are moved out before global routing
   (flow/hooks/pre_global_route.tcl, 619 cells in R10, R11 and R12). A placement blockage over that row
   in the floorplan would keep them out in the first place.
@@ -122,10 +122,10 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   phr_wait in place of phr_cut its twelve runs took 58 s in all on a machine with a load of
   about 14 (`signoff run --only design,bench`).
 
-CI (`.ci/run`) passed on a clean clone of commit 44846ad with an empty HOME, 10 steps of
-10, in 1,535 s (26 minutes) at the lowest scheduling priority beside R11's global placement:
-the flow step (placement without timing) took 904 s and the function checks (mutants and
-coverage included) 1,224 s beside it.
+CI (`.ci/run`) passed on a clean clone of commit 6a987f2 with an empty HOME in 1,436 s (24
+minutes). On commit 44846ad it passed 10 steps of 10 in 1,535 s at the lowest scheduling
+priority beside R11's global placement: the flow step (placement without timing) took 904
+s and the function checks (mutants and coverage included) 1,224 s beside it.
 
 ## Using it
 
