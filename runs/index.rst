@@ -160,3 +160,13 @@ A dash means the stage was not reached.
      - 0 (routing, DRC); SIGNOFF PASS
      - 881,459 (with diodes, without fill, taps and decap)
      - r13-eco-signoff.rst
+   * - R14
+     - 9cede7a
+     - release run: make signoff from an empty build folder on a clean clone, then hand-off
+     - +0.165 (sign-off)
+     - 0
+     - +0.042 (ff, sign-off)
+     - 0
+     - 0 (routing, DRC); SIGNOFF PASS
+     - 881,344 (with diodes, without fill, taps and decap)
+     - r14-clean-signoff.rst
