@@ -1,8 +1,9 @@
 Release 1.1
 ===========
 
-Release 1.1 of ATYRAU-DEMOD is the tree of commit 9cede7a, signed off by run R13
-(runs/r13-eco-signoff.rst). It replaces release 1.0 (run R12, not signed off), from which
+Release 1.1 of ATYRAU-DEMOD is the tree of commit 9cede7a, signed off by run R14
+(runs/r14-clean-signoff.rst), one ``make signoff`` from an empty build folder, and by run
+R13 (runs/r13-eco-signoff.rst) on R12's stages. It replaces release 1.0 (run R12, not signed off), from which
 it differs in the ECO's antenna passes (flow/eco.tcl) and in ``signoff/pending``; the RTL,
 constraints and every flow stage up to finishing are the same files. Later commits change
 records and documents only.
@@ -16,8 +17,16 @@ own inputs, and synthesis to finishing found theirs unchanged and kept R12's res
 R12 had built from an empty folder on a clean clone of f228678 at the same 14 threads. The
 ECO and sign-off ran again, and ``make handoff``, ``make hold-document RUN=R13``, ``make
 integration-tables RUN=R13`` and ``make picture`` followed in the same clone. Run R14
-builds 9cede7a from an empty folder in one ``make signoff``; it has no recorded result yet,
-and its route differs from R12's from the antenna repair after global routing on.
+built 9cede7a from an empty folder: ``make signoff NUM_CORES=14 SIGNOFF_ARGS="--record -j
+12"`` on a clean clone, then ``make handoff``, ``make integration-tables RUN=R14`` and ``make
+picture``. Its route differs from R12's from the antenna repair after global routing on, so
+its figures differ from R13's by a little; runs/signoff.csv holds R14's.
+
+R14's sign-off gives **SIGNOFF PASS** (29 checks pass, record not applicable in the run that
+writes it): setup +0.165 ns at ss, hold +0.042 ns at ff, +0.118 ns at tt and +0.301 ns at
+ss in both modes, no antenna net, electrical, DRC and LVS clean. Its hand-off views read
+back (``readback: PASS every view read back``, 845 s), with the models within 0.09 ns of
+the netlist. The figures below are R13's.
 
 Sign-off verdict
 ----------------
@@ -60,7 +69,7 @@ The slow and fast figures of paths into or out of an SRAM rest on the macros' ty
 model and are estimates; so are the IR drop and power figures, which take the SRAMs at the
 specified 3 mW each. The hold report by domain pair and corner is
 ``build/handoff/hold_report.rst`` (``make hold-document RUN=R13``), and the integration notes
-are doc/integration.rst, whose generated tables come from R13's database.
+are doc/integration.rst, whose generated tables come from R14's database.
 
 Open items
 ----------
@@ -68,7 +77,7 @@ Open items
 Each stands in ``signoff/pending`` with its figure and cause, as a row of the project's own.
 
 - Clock insertion: clk_core 3.97 ns latest register at ss against 3.5 ns (mean 3.39 ns);
-  clk_smp 3.47 ns, hclk 3.56 ns (run R13, as R12). Missed after three attempts; the entry at
+  clk_smp 3.47 ns, hclk 3.56 ns (run R13, as R12; R14: clk_core 3.98 ns). Missed after three attempts; the entry at
   the southwest corner, the column, tap and gate stages and the registers at the SRAM faces
   limit it.
 - Clock skew: clk_core 0.90 ns at ss against 0.6 ns (0.49 ns at tt), hclk 0.69 ns (run R13).

@@ -8,48 +8,58 @@ decodes the rate-1/2, K = 7 code with a 64-state soft Viterbi decoder, checks th
 hands decoded bytes to the MAC on the east edge, with an AHB-Lite register slave. It is
 hardened flat in sky130hd as one level, `atyrau_demod`, with eight SRAM macros, at 80 MHz.
 
-![Routed design, run R13](runs/r13-route-small.png)
+![Routed design, run R14](runs/r14-route-small.png)
 
-Sign-off gives **SIGNOFF PASS** on run R13 (runs/r13-eco-signoff.rst): `make signoff` on
-commit 9cede7a, whose ECO and sign-off ran on R12's stages up to finishing, which R12 had
-built from an empty folder and whose inputs hash equal. All 30 checks pass in both modes
-at ss, tt and ff, antenna among them: the ECO's fourth antenna pass put 11 diodes on
-cb1_rd_en, the one net that R12's three passes left. Release 1.1 (doc/release-1.1.rst) is
-that tree. A build of the same commit from an empty folder in one `make signoff` (run R14)
-has no recorded result yet, and its route differs from R12's (Known weaknesses).
-The project's own clock report still misses clock insertion and skew after three different
-attempts; both stand in `signoff/pending` with their figures and causes, and `make signoff`
-exits 1 on them. The RTL is frozen at commit 9f33971 (LANES = 16) with the fixes of review
-findings F2 and F3: later RTL changes need a reason from a report, a review or a failing
-test. The table gives every target against R13's figure.
+Sign-off gives **SIGNOFF PASS** on run R14 (runs/r14-clean-signoff.rst): one `make signoff
+NUM_CORES=14 SIGNOFF_ARGS="--record -j 12"` on a clean clone of commit 9cede7a with an empty
+build folder. All checks pass in both modes at ss, tt and ff (29, and record has nothing to
+judge in the run that writes it), antenna among them. Run R13 (runs/r13-eco-signoff.rst),
+the same commit's ECO and sign-off on R12's stages, passed as well (30 checks). Release 1.1
+(doc/release-1.1.rst) is that tree. The project's own clock report still misses clock
+insertion and skew after three different attempts; both stand in `signoff/pending` with
+their figures and causes, and `make signoff` exits 1 on them. The RTL is frozen at commit
+9f33971 (LANES = 16) with the fixes of review findings F2 and F3: later RTL changes need a
+reason from a report, a review or a failing test. The table gives every target against
+R14's figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.062 ns worst setup at ss in func; shift +16.17 ns | `signoff run` slack, run R13 |
-| Hold at ss, tt and ff, both modes | no violation | +0.051 ns worst at ff, +0.117 ns at tt, +0.302 ns at ss, the same in shift | `signoff run` slack, run R13 |
-| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 225 hold buffers, 2,252 um2, 0.26% of 881,459 um2 of standard cells (fill, taps and decap left out); tt hold +0.117 ns | scripts/hold_report.tcl on sign-off's extraction, run R13 |
-| Clock-pin slew | 150 ps at tt | passes: 139 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R13 |
-| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.095 ns at an SRAM address pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R13 |
-| Antenna | no violation | passes: 0 nets break an antenna rule (R12: cb1_rd_en at a met4 ratio of 6,695.35 against 4,869.08) | `signoff run` antenna, run R13 |
-| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 4,954 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R13 |
-| Clock insertion | 3.5 ns at most per tree | clk_core 3.97 ns latest register at ss (mean 3.39 ns), clk_smp 3.47 ns, hclk 3.56 ns: missed | scripts/clock_report.tcl on sign-off's extraction (mode func), run R13 |
-| Clock skew | 0.6 ns within each domain | clk_core 0.90 ns at ss and 0.49 ns at tt (latest less earliest register), clk_smp 0.11 ns, hclk 0.69 ns at ss: missed | scripts/clock_report.tcl on sign-off's extraction, run R13 |
-| Tree means | the three functional trees within 0.4 ns | 0.056 ns at ss, 0.084 ns at tt, 0.081 ns at ff | scripts/clock_report.tcl on sign-off's extraction, run R13 |
-| Static IR drop | 2% per rail | 0.32% (5.70 mV) on VDD and 0.31% (5.66 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R13 |
-| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R13 |
-| SRAM address and mask pin slew | 0.1 ns | 0.095 ns worst (u_sv0.u_sram/addr1[8]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R13 |
-| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.52 by 2140.64 um (1.399 to 1), die 3015.76 by 2162.40 um; 45.9% at the floorplan, 47.6% after the ECO | scripts/utilization.py, run R13 |
-| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R13 |
-| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,936 at LANES = 16, the smallest allowed (84,928 by sign-off's size check) | synthesis of R12, kept by R13 |
-| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R13 |
+| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.165 ns worst setup at ss in func; shift +16.16 ns | `signoff run` slack, run R14 |
+| Hold at ss, tt and ff, both modes | no violation | +0.042 ns worst at ff, +0.118 ns at tt, +0.301 ns at ss, the same in shift | `signoff run` slack, run R14 |
+| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 221 hold buffers, 2,212 um2, 0.25% of 881,344 um2 of standard cells (fill, taps and decap left out); tt hold +0.118 ns | scripts/hold_report.tcl on sign-off's extraction, run R14 |
+| Clock-pin slew | 150 ps at tt | passes: 140 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R14 |
+| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.095 ns at an SRAM address pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R14 |
+| Antenna | no violation | passes: 0 nets break an antenna rule (R12: cb1_rd_en at a met4 ratio of 6,695.35 against 4,869.08) | `signoff run` antenna, run R14 |
+| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 5,423 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R14 |
+| Clock insertion | 3.5 ns at most per tree | clk_core 3.98 ns latest register at ss (mean 3.39 ns), clk_smp 3.49 ns, hclk 3.55 ns: missed | scripts/clock_report.tcl on sign-off's extraction (mode func), run R14 |
+| Clock skew | 0.6 ns within each domain | clk_core 0.90 ns at ss and 0.49 ns at tt (latest less earliest register), clk_smp 0.11 ns, hclk 0.68 ns at ss: missed | scripts/clock_report.tcl on sign-off's extraction, run R14 |
+| Tree means | the three functional trees within 0.4 ns | 0.072 ns at ss, 0.079 ns at tt, 0.076 ns at ff | scripts/clock_report.tcl on sign-off's extraction, run R14 |
+| Static IR drop | 2% per rail | 0.32% (5.70 mV) on VDD and 0.31% (5.66 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R14 |
+| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R14 |
+| SRAM address and mask pin slew | 0.1 ns | 0.095 ns worst (u_sv0.u_sram/addr1[8]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R14 |
+| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.52 by 2140.64 um (1.399 to 1), die 3015.76 by 2162.40 um; 45.9% at the floorplan, 47.6% after the ECO | scripts/utilization.py, run R14 |
+| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R14 |
+| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,936 at LANES = 16, the smallest allowed (84,928 by sign-off's size check) | run R14 synthesis |
+| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R14 |
 | Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame; 49 after a late header | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R13 |
-| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R13 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R14 |
+| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R14 |
 Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
 read paths, the SRAM clock advance, IR drop and power) are estimates.
 
 ## Status
+
+Run R14 (runs/r14-clean-signoff.rst) built commit 9cede7a from an empty build folder in one
+`make signoff`. Its stages repeated R12's up to global routing and its timing repair, and
+left them in the antenna repair after it (Known weaknesses). Its ECO ended after one round
+(165 drivers upsized, 39 SRAM input nets split, 13 repeaters, 7 hold buffers, three antenna
+passes with 62 diodes) with setup +0.16 ns, hold +0.042 ns, no slew or capacitance miss and
+no antenna net on its own extraction. Sign-off (5,423 s): **SIGNOFF PASS**; setup +0.165 ns
+at ss, hold +0.042 ns at ff (+0.118 ns at tt, +0.301 ns at ss) in both modes. Own checks:
+scan shift, four-state reset, hold (221 hold buffers, 0.25% of cell area), SRAM pin slew
+(0.095 ns) and utilization pass; the clock report fails on insertion (clk_core 3.98 ns) and
+skew (0.90 ns), as listed. `make handoff` on R14 read every view back (845 s).
 
 Run R13 (runs/r13-eco-signoff.rst) ran `make signoff NUM_CORES=14 SIGNOFF_ARGS="-j 12"`
 in a clone of commit 9cede7a whose build folder held a copy of R12's stages. Synthesis to
@@ -74,8 +84,8 @@ ss) and skew (0.90 ns), which stand in `signoff/pending` after three attempts.
 The hand-off views (`make handoff`, 707 s) were built from R13's ECO database and read back
 with their consumers (`readback: PASS every view read back`), every read-back line the same
 as R12's; the Liberty models' port slacks lie within 0.09 ns of the netlist at every corner
-and mode. The hold report (`make hold-document RUN=R13`) and the integration tables come
-from the same database.
+and mode. The hold report (`make hold-document RUN=R13`) comes from the same database; the
+integration tables come from R14's (`make integration-tables RUN=R14`).
 
 Known weaknesses, found by reasoning or by probes and not fixed:
 - A refine period that ends on the first chip of a two-chip slot still costs the first
