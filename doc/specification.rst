@@ -1098,7 +1098,10 @@ cells from the mux to a flop, and bounds what each stage drives instead.
   central band (1.08 mm), and a corner inverter drives the spine along the middle of the
   band to its centre (1.5 mm). There four spine inverters, a near and a far one for each
   half, each drive six or seven column inputs. One inverter for a whole half took
-  0.58 ns with seven columns and 0.73 ns with seven columns and four outer columns.
+  0.58 ns with seven columns and 0.73 ns with seven columns and four outer columns. The
+  far west inverter stands on the corner net at the median x of its own columns, which
+  that net passes on its way to the centre: at the centre its net ran 0.7 mm back west,
+  and the westmost column's taps were the latest of the tree (run R16).
 - Columns. The central taps are taken in order of x and split into 14 columns of equal
   count. Each column inverter stands on the spine at the median x of its taps, so that a
   column net stays inside the central band, about 550 um to each side of the spine. The
@@ -1112,15 +1115,33 @@ cells from the mux to a flop, and bounds what each stage drives instead.
   clock gate (sdlclkp_4, copies of the netlist's gates grouped by place, at most 8
   registers within 60 um) or a leaf buffer (clkbuf_8, at most 16 ungated sinks within
   120 um). Taps of 24 within 600 um took up to 0.9 ns.
-- Balance. Clock buffers (clkbuf_2, about 0.2 ns each) at the input of the early taps
-  bring the mean of every tap to the nearest 0.2 ns step of the latest.
+- Balance. Clock buffers (clkbuf_2) at the input of the early taps of each tree, clk_core
+  and hclk alike, bring the mean of every tap up to 0.08 ns below the latest tap that needs
+  no buffer. The registers below one tap spread up to 0.1 ns, and a count can land 0.06 ns
+  past its aim, so the margin keeps the balanced taps' registers near those of the latest
+  tap. A buffer adds 0.22 to 0.24 ns at ss by Liberty, but 0.16 to 0.21 ns to the
+  registers (the tap behind it then sees a sharp edge in place of the column net's slow
+  one), and buffers taken off a column net speed up the taps left on it. The count is
+  therefore made in three passes: the first counts at the largest step and stops short,
+  the next two top up from the arrivals after it. Steps of 0.2 ns rounded to the nearest
+  left taps 0.15 ns past the latest, and the bus taps, which had no balance, set hclk's
+  0.40 ns of skew (run R16). Balanced on each tap's latest register instead of its mean,
+  the tree's latest register came out 0.03 ns later (run R17).
 - hclk. A root buffer drives the south band to its middle, an inverter there drives on to a
   second inverter at the middle of the bus taps, and that drives every bus tap. At the east
   end of the south band that last net spanned 1.7 mm of taps. Below the taps hclk is built
   like clk_core.
 - clk_smp reaches only sample_capture. The tree builder grows its tree below its mux, and
   clock buffers (clkbuf_4, not delay cells, so that they track the other trees across
-  corners) at the root bring the mean insertion of clk_smp and hclk to that of clk_core.
+  corners) at the root bring the latest register of clk_smp and of hclk to the nearest
+  step of the mean insertion of clk_core at ss, with each tree's mean within 0.30 ns of
+  clk_core's. Chains that matched the means exactly put hclk's latest register 0.28 ns past
+  clk_core's mean (run R16), and a chain that stopped a step short left clk_smp 0.3 ns
+  early, where scan_clk's skew began (run R17). The tree builder does not balance gated against free
+  branches: the five free sample-clock registers (the reset synchroniser and the sample
+  toggle) sat 0.15 ns before the twenty behind its gates, and scan_clk took them as the
+  start of its skew. Clock buffers at the input of each early group of registers that
+  share a net bring it to the latest group.
 - scan_clk. The port drives the core and bus muxes beside it directly, and a clkbuf_16
   beside the port drives the sample clock's mux, which stands beside sample_capture 1.25 mm
   away. Both nets are kept from repair. In mode func scan_clk is data to the muxes, and the
@@ -1155,7 +1176,7 @@ The budget at ss_100C_1v60, on placement parasitics at the clock stage, is:
      - 1.20
    * - spine half, near or far
      - clkinv_16
-     - up to 1.4 mm, 6 or 7 inputs
+     - up to 1.4 mm (far west: its own columns, about 0.5 mm), 6 or 7 inputs
      - 0.55
      - 1.75
    * - column, or outer column
@@ -1176,8 +1197,8 @@ The budget at ss_100C_1v60, on placement parasitics at the clock stage, is:
    * - balance of the early taps
      - clkbuf_2
      -
-     - up to 0.10 past the latest
-     - 3.65
+     - none past the latest tap
+     - 3.55
 
 .. list-table::
    :header-rows: 1
@@ -1210,28 +1231,36 @@ The budget at ss_100C_1v60, on placement parasitics at the clock stage, is:
    * - tap, then leaf
      - clkbuf_16, clkbuf_8
      - within 300 and 120 um
-     - 1.00
-     - 3.20
+     - 1.10
+     - 3.30
+   * - balance of the early bus taps
+     - clkbuf_2
+     -
+     - none past the latest tap
+     - 3.30
 
-The clk_core budget reaches 3.55 to 3.65 ns at the latest register on placement parasitics,
-over the target, so the tree relies on what routing takes off it. Routing and the ECO lowered the latest clk_core register by 0.25 ns and raised its skew by
-0.03 ns between the clock stage and sign-off's extraction of the released tree, and hclk's
-skew by 0.24 ns (runs R15 and R14). A tree goes on to routing only if, at ss at the clock
-stage, its latest register is at most 3.50 ns plus that change less 0.05 ns (clk_core
-3.70, hclk 3.62, clk_smp 3.53 ns) and its skew at most 0.60 ns less the change less 0.05 ns
-(clk_core 0.52, hclk 0.31, clk_smp 0.53 ns). The same change is assumed for scan_clk,
-and the spread of the means must hold at all three corners. The change comes from one run of
-the earlier tree, so the first routed run of this tree sets the bar again.
+The clk_core budget reaches 3.55 ns at the latest register on placement parasitics,
+over the target, so the tree relies on what routing takes off it. Between the clock stage
+and sign-off's extraction of the released tree (runs R15 and R14), routing and the ECO
+changed the latest register by -0.25 ns on clk_core, -0.17 ns on hclk and -0.08 ns on
+clk_smp, and the skew by +0.03, +0.24 and +0.02 ns. A tree goes on to routing only if, at
+ss at the clock stage, its latest register is at most 3.50 ns less that change less
+0.05 ns (clk_core 3.70, hclk 3.62, clk_smp 3.53 ns) and its skew at most 0.60 ns less the
+change less 0.05 ns (clk_core 0.52, hclk 0.31, clk_smp 0.53 ns). scan_clk, which runs
+through all three trees and was not measured in R14, takes clk_core's change (3.70 and
+0.52 ns), and the spread of the means must hold at all three corners. The change comes
+from one run of the earlier tree, so the first routed run of this tree sets the bar again.
 
 - Spread of the means. Every clk_smp-to-clk_core and clk_core-to-hclk path is a timed
   single-cycle path between trees built apart. At the fast corner the difference of their
   insertions adds straight to the hold requirement, and 0.4 ns between the means plus half
   the 0.6 ns skew on each side is at most 1 ns to repair on a crossing, 1.2 ns with the 5%
-  derate on both insertions and the hold uncertainty. The crossing
-  registers of each pair are placed together, which keeps the local figure well below that.
-  There are about 550 crossing bits (pointers, frame-end queues, status words, samples,
-  toggles and levels), so even three delay cells on each take about 16,500 um2, far below
-  the 8% of cell area allowed for hold buffers.
+  derate on both insertions and the hold uncertainty. At ff a dlygate4sd3_1 gives about
+  0.37 ns, so that is four cells on a crossing bit. There are about 550 crossing bits
+  (pointers, frame-end queues, status words, samples, toggles and levels), so even four
+  cells on each take about 22,000 um2 (10 um2 each), far below the 8% of cell area allowed
+  for hold buffers. In mode shift the scan chains hop between the trees as well, and the
+  same bound holds for those hops.
 - Skew. Domain skew is taken over the flops. The SRAM clock pins are held by the hold and
   setup checks at the macro pins, and the clock report lists their lead. A moved SRAM clock
   pin hangs on a trunk, column or tap net, never on a balance or lead buffer's net (a long

@@ -278,14 +278,6 @@ set core_taps [build_leaves_and_taps core_clock $core_root_net $core_gates]
 
 set root [add_trunk_buffer core_clock_root [expr {$mux_x + 15 * $dbu}] $mux_y $core_root_net]
 set corner [add_trunk_buffer core_clock_corner $west_x $spine_y $root]
-set spines {}
-foreach {side offset} {west -10 east 10} {
-  foreach reach {near far} {
-    set net [add_trunk_buffer core_clock_spine_${side}_$reach [expr {$centre_x + ($reach eq "near" ? 1 : 3) * $offset * $dbu}] $spine_y $corner]
-    dict set spines $side $reach $net
-    lappend trunk_nets $net
-  }
-}
 lappend trunk_nets $root $corner
 
 # Each side of the spine has a near and a far driver at the centre, so that
@@ -296,7 +288,6 @@ proc spine_for {x} {
   set reach [expr {abs($x - $::centre_x) < $::near_reach ? "near" : "far"}]
   return [dict get $::spines $side $reach]
 }
-set ::spines $spines
 set ::centre_x $centre_x
 
 set central {}
@@ -319,6 +310,28 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 set distances [lsort -integer [lmap x $column_xs { expr {abs($x - $centre_x)} }]]
 set ::near_reach [lindex $distances [expr {[llength $distances] / 2}]]
+
+# The far west driver stands on the corner net at the median x of its own
+# columns, which the corner net passes on its way to the centre. At the
+# centre its net ran 0.7 mm back west to the westmost column, whose taps
+# were the latest of the tree (run R16). The other three stand at the centre.
+set far_west {}
+foreach x $column_xs {
+  if {$x < $centre_x && $centre_x - $x >= $::near_reach} { lappend far_west $x }
+}
+set spines {}
+foreach {side offset} {west -10 east 10} {
+  foreach reach {near far} {
+    set x [expr {$centre_x + ($reach eq "near" ? 1 : 3) * $offset * $dbu}]
+    if {$side eq "west" && $reach eq "far" && [llength $far_west]} {
+      set x [expr {[lindex [lsort -integer $far_west] [expr {[llength $far_west] / 2}]] - 10 * $dbu}]
+    }
+    set net [add_trunk_buffer core_clock_spine_${side}_$reach $x $spine_y $corner]
+    dict set spines $side $reach $net
+    lappend trunk_nets $net
+  }
+}
+set ::spines $spines
 for {set column 0} {$column < $columns} {incr column} {
   set group [lrange $ordered [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
   if {![llength $group]} continue

@@ -37,11 +37,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TAP BALANCE
-# The taps of the core trunk differ in distance from the root and in the depth
-# of their trees. Clock buffers (clkbuf_2, about 0.2 ns each at ss) at the
-# input of the early taps bring the mean of every tap to the nearest step of
-# the latest. Steps of 0.25 ns that stopped one short of the latest left
-# 0.68 ns of skew (run R16).
+# Clock buffers (clkbuf_2) at the input of the early taps of each tree bring
+# the mean of every tap up to 0.08 ns below the latest tap that needs no
+# buffer. The registers below one tap spread up to 0.1 ns, and a count can
+# land 0.06 ns past its aim. A buffer takes 0.16 to 0.21 ns off the
+# registers at ss, the first less than its own delay since the tap then sees
+# a sharp edge in place of the column net's slow one, and buffers taken off
+# a column net speed up the taps left on it. So the first pass counts at the
+# largest step and stops short, and two more top up from the arrivals after
+# it. Steps of 0.2 ns rounded to the nearest left taps 0.15 ns past the
+# latest, and the bus taps had no balance (run R16).
 proc tap_registers {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -62,11 +67,12 @@ proc tap_registers {net} {
   return $pins
 }
 
-proc tap_means {} {
+# Slow-corner mean of the registers below each tap of one tree (core or bus).
+proc tap_means {tree} {
   set means {}
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {![regexp {^core_clock_tap_[0-9]+_clock$} $name]} continue
+    if {![regexp "^${tree}_clock_tap_\[0-9\]+_clock\$" $name]} continue
     set pins [tap_registers $net]
     if {![llength $pins]} continue
     dict set means $name [mean_of [lmap pin $pins { dict get [pin_latency $pin] slow }]]
@@ -74,38 +80,121 @@ proc tap_means {} {
   return $means
 }
 
-set tap_step_ns 0.20
-set means [tap_means]
-set latest [tcl::mathfunc::max 0.0 {*}[dict values $means]]
-dict for {tap mean} $means {
-  set stages [expr {int(($latest - $mean) / $tap_step_ns + 0.5)}]
+proc add_balance_stages {tap first count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set driver [$block findInst [string range $tap 0 end-6]]
   lassign [$driver getLocation] x y
-  for {set stage 1} {$stage <= $stages} {incr stage} {
+  for {set stage $first} {$stage < $first + $count} {incr stage} {
     set input [[$driver findITerm A] getNet]
     insert_buffer -net [$input getName] -load_pins [list [$driver getName]/A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
       -location [list [expr {($x - 6000 * $stage) / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name ${tap}_delay_$stage -net_name ${tap}_$stage
   }
 }
-estimate_parasitics -placement
-set balanced [tap_means]
-dict for {tap mean} $means {
-  puts [format "tap %s: %.3f ns, balanced %.3f ns" $tap $mean [dict get $balanced $tap]]
+
+set tap_step_ns 0.17
+set tap_long_step_ns 0.21
+set tap_margin_ns 0.08
+foreach tree {core bus} {
+  set means [tap_means $tree]
+  if {![dict size $means]} continue
+  set counts {}
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set target [expr {$latest - $tap_margin_ns}]
+  set current $means
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    dict for {tap mean} $current {
+      set step [expr {$pass == 1 ? $tap_long_step_ns : $tap_step_ns}]
+      set round [expr {$pass == 1 ? 0.0 : 0.3}]
+      set stages [expr {$mean >= $target ? 0 : int(($target - $mean) / $step + $round)}]
+      if {$stages < 1} continue
+      set done [expr {[dict exists $counts $tap] ? [dict get $counts $tap] : 0}]
+      add_balance_stages $tap [expr {$done + 1}] $stages
+      dict set counts $tap [expr {$done + $stages}]
+    }
+    estimate_parasitics -placement
+    set current [tap_means $tree]
+    set free {}
+    dict for {tap mean} $current {
+      if {![dict exists $counts $tap]} { lappend free $mean }
+    }
+    if {[llength $free]} { set target [expr {[tcl::mathfunc::max {*}$free] - $tap_margin_ns}] }
+  }
+  set low [tcl::mathfunc::min {*}[dict values $current]]
+  set high [tcl::mathfunc::max {*}[dict values $current]]
+  puts [format "tap balance of %s: %d taps, latest %.3f ns, %d took buffers, balanced %.3f to %.3f ns against %.3f ns" \
+    $tree [dict size $means] [tcl::mathfunc::max {*}[dict values $means]] [dict size $counts] $low $high $target]
+  dict for {tap mean} $means {
+    puts [format "tap %s: %.3f ns, %d buffers, balanced %.3f ns" $tap $mean \
+      [expr {[dict exists $counts $tap] ? [dict get $counts $tap] : 0}] [dict get $current $tap]]
+  }
 }
+
+# SAMPLE CLOCK LEAVES
+# The tree builder grows clk_smp below its mux and does not balance gated
+# against free branches: the five free registers of the sample clock (the
+# reset synchroniser and the sample toggle) sat 0.15 ns before the twenty
+# behind its clock gates, and scan_clk, which reaches every flop, took that
+# as the start of its skew (run R17). Clock buffers at the input of
+# each early group of registers that share a net bring it to the latest
+# group, as the tap balance does for the trunk trees.
+set block_sinks [::clock_arrival::latencies [::clock_arrival::macros]]
+set groups {}
+dict for {pin corners} [dict get $block_sinks clk_smp] {
+  # The database escapes the brackets in register names; the timing names do not.
+  set name [get_full_name $pin]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+  if {$inst eq "NULL"} { error "sample clock leaves: no instance for $name" }
+  set iterm [$inst findITerm [file tail $name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "sample clock leaves: no net at $name" }
+  dict lappend groups [[$iterm getNet] getName] [list $name [expr {[dict get $corners slow] * 1e9}] $inst]
+}
+set group_means {}
+dict for {net members} $groups {
+  dict set group_means $net [mean_of [lmap member $members { lindex $member 1 }]]
+}
+set latest_group [tcl::mathfunc::max {*}[dict values $group_means]]
+dict for {net mean} $group_means {
+  set stages [expr {int(($latest_group - $mean) / $tap_step_ns + 0.3)}]
+  if {$stages < 1} continue
+  set pins [lmap member [dict get $groups $net] { lindex $member 0 }]
+  lassign [[lindex [dict get $groups $net] 0 2] getLocation] x y
+  set input $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    insert_buffer -net $input -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+      -location [list [expr {($x - 6000 * $stage) / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_smp_leaf_delay_${stage}_[llength $pins]_[string map {/ _ . _ \[ _ \] _} $net] \
+      -net_name clk_smp_leaf_${stage}_[string map {/ _ . _ \[ _ \] _} $net]
+    set input clk_smp_leaf_${stage}_[string map {/ _ . _ \[ _ \] _} $net]
+  }
+  puts [format "sample clock leaves on %s: %d registers, %.3f ns against %.3f ns, %d buffers" $net [llength $pins] $mean $latest_group $stages]
+}
+estimate_parasitics -placement
 
 # ROOT CHAINS
 # The three functional trees start at their muxes in the southwest corner, but
 # clk_smp reaches only two dozen flops and hclk one strip of the east edge.
-# Clock buffers in front of the shorter trees bring every mean insertion to
-# that of the longest tree at the slow corner. They are clock buffers, not
-# delay cells, so the match holds at the fast corner too.
+# Clock buffers in front of the shorter trees bring the latest register of
+# each to the nearest step of the mean of the longest tree at the slow
+# corner, and its mean to within 0.30 ns of that tree's mean. Chains that
+# matched the means put hclk's latest register 0.28 ns past clk_core's mean
+# (run R16), and chains that stopped a step short left clk_smp 0.3 ns early,
+# the start of scan_clk's skew (run R17). They are clock buffers, not delay
+# cells, so the trees track across corners.
 set root_muxes {clk_core u_core_clock_mux.u_mux clk_smp u_smp_clock_mux.u_mux hclk u_bus_clock_mux.u_mux}
 set root_step_ns 0.20
+set root_spread_ns 0.30
 
-proc slow_mean_ns {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  return [expr {[dict get $means slow] * 1e9}]
+# Slow-corner mean and latest register of each functional tree.
+proc slow_tree_figures {} {
+  set figures {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set values {}
+    dict for {pin corners} $pins { lappend values [expr {[dict get $corners slow] * 1e9}] }
+    dict set figures $clock [list [mean_of $values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $figures
 }
 
 # The chain shifts every sink of a tree alike, so it is measured at the first
@@ -116,10 +205,9 @@ proc first_load {mux_inst} {
   }
 }
 
-set means {}
-dict for {clock mux} $root_muxes { dict set means $clock [slow_mean_ns $clock] }
-set target [tcl::mathfunc::max {*}[dict values $means]]
-puts "root chains: slow-corner means $means, target [format %.3f $target] ns"
+set figures [slow_tree_figures]
+set target [lindex [dict get $figures clk_core] 0]
+puts "root chains: slow-corner mean and latest $figures, target [format %.3f $target] ns"
 
 # One stage is measured first, and the rest of the chain is added at once.
 proc add_root_stages {mux_inst clock first count} {
@@ -136,23 +224,37 @@ proc add_root_stages {mux_inst clock first count} {
 }
 
 dict for {clock mux} $root_muxes {
+  if {$clock eq "clk_core"} continue
+  lassign [dict get $figures $clock] mean latest
+  set gap [expr {$target - $latest}]
+  set least [expr {$target - $root_spread_ns - $mean}]
+  if {$least > $gap} { set gap $least }
+  if {$gap < $root_step_ns / 2} {
+    puts [format "root chain of %s: none, %.3f ns to add" $clock $gap]
+    continue
+  }
   set mux_inst [$block findInst $mux]
-  set gap [expr {$target - [dict get $means $clock]}]
-  if {$gap < $root_step_ns / 2} continue
   set probe [first_load $mux_inst]
   set start [dict get [pin_latency $probe] slow]
   set stages 0
   set added 0.0
   set step $root_step_ns
   for {set pass 1} {$pass <= 3} {incr pass} {
-    set more [expr {$pass == 1 ? int(0.7 * $gap / $step) : round(($gap - $added) / $step)}]
+    set more [expr {$pass == 1 ? max(1, int(0.7 * $gap / $step)) : round(($gap - $added) / $step)}]
     if {$more < 1} break
     add_root_stages $mux_inst $clock [expr {$stages + 1}] $more
     incr stages $more
     set added [expr {[dict get [pin_latency $probe] slow] - $start}]
     set step [expr {$added / $stages}]
   }
-  puts [format "root chain of %s: %d stages, %.3f ns added against %.3f ns needed" $clock $stages $added $gap]
+  if {$added < $least} {
+    set more [expr {int(ceil(($least - $added) / $step))}]
+    add_root_stages $mux_inst $clock [expr {$stages + 1}] $more
+    incr stages $more
+    set added [expr {[dict get [pin_latency $probe] slow] - $start}]
+  }
+  puts [format "root chain of %s: %d stages, %.3f ns added against %.3f ns to the target and at least %.3f ns for the spread" \
+    $clock $stages $added [expr {$target - $latest}] $least]
 }
 
 # SRAM CLOCK PINS
