@@ -322,3 +322,84 @@ parasitics) unless a routed run is named.
        budget to 3.70 ns with the balance, over the target before routing.
      - R16 trials (gate 0.39 ns mean, 0.48 ns worst; tap 0.36 to 0.50 ns mean, 0.64 ns
        worst).
+
+Clock distribution, balance and root chains
+-------------------------------------------
+
+The changed plan (the far west spine inverter on the corner net, the tap balance on both
+trees in measured passes, root chains aimed at clk_core's mean, the sample-clock leaf
+balance) was read against the requirements and the specification's clock section alone.
+Cell delays were checked against the kit's Liberty at ss, tt and ff, and wire figures were
+estimated. The version read balanced taps on their latest register and kept the short
+trees' latest register below clk_core's mean. The committed tree balances on tap means
+0.08 ns below the latest free tap and rounds the chains to the nearest step (run R17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With each short tree's latest register held at clk_core's mean, scan_clk's spread
+       over every flop is clk_core's upper half plus the short tree's whole skew, about
+       0.57 ns with the clock-stage bars, over the 0.52 ns bar for scan_clk.
+     - serious
+     - The chains round to the nearest step, and the sample-clock leaf balance lifts the
+       five free sample-clock registers that began scan_clk's skew. The midpoint rule was
+       not taken, since it puts hclk's latest register 0.12 ns past clk_core's mean,
+       against hclk's own bar.
+     - R17 trial t6g (scan_clk skew 0.412 ns with a six-stage sample chain, 0.555 ns in
+       t6f with five). R18 for the committed tree.
+   * - D2
+     - The hclk chain has to land in a window 0.02 ns wide, while one clkbuf_4 moves the
+       tree by 0.21 to 0.25 ns.
+     - serious
+     - The chain now aims at the nearest step of clk_core's mean with the spread of the
+       means held to 0.30 ns, a window wider than one step. No trim by cell size.
+     - R17 trials (hclk one stage in every trial, spread 0.14 to 0.27 ns over three
+       corners). R18.
+   * - D3
+     - scan_clk reaches the sample mux through a clkbuf_16 and 1.25 mm of wire, so if
+       clk_smp's own run is shorter, clk_smp lands 0.3 ns late in mode shift.
+     - serious
+     - None needed as measured: the clk_smp port net also runs to the mux beside
+       sample_capture (1.67 mm of half-perimeter, 0.85 ns of slew at the mux), and in mode
+       shift the sample clock comes 0.06 ns earlier than in func.
+     - R17 trials (shift rows at three corners). R18.
+   * - D4
+     - The far east spine net stays at 1.4 mm, so the far east columns become the late
+       ones once the far west inverter moves.
+     - minor
+     - Open. The latest free taps are on the far east side (column 12) as predicted; a
+       split of the far east quarter was not tried.
+     - R17 trial t6d (the ten latest free taps all on column 12).
+   * - D5
+     - A pin on a tap net leads by 0.15 to 0.16 ns at ff, under the 0.20 ns that the
+       zero clock-to-output argument needs, and the report compares the lead against the
+       mean of the driving flops.
+     - minor
+     - Open. Hold at the macro pins rests on the flops' clock-to-output at ff (about
+       0.21 ns) and is judged by sign-off.
+     - Sign-off hold of R18.
+   * - D6
+     - The bars for hclk and clk_smp imply routing changes that the plan does not state,
+       "the same change" for scan_clk names no tree, the hclk tap and leaf row is 0.10 ns
+       under clk_core's, the balance row allows 0.05 ns past the latest, and the first
+       clkbuf_2 adds 0.22 to 0.24 ns by Liberty.
+     - minor
+     - The clock section states every tree's change, gives scan_clk clk_core's, sets the
+       hclk row at 1.10 ns and the balance rows at none past the latest tap, and gives
+       both the Liberty and the measured figure for the first buffer.
+     - Specification, clock section.
+   * - D7
+     - Three dlygate4sd3_1 give 1.1 ns at ff, short of the 1.2 ns cited; four a bit take
+       22,000 um2; placing a crossing pair together does not bring two trees closer; the
+       scan hops between trees are left out.
+     - minor
+     - The figure is restated with four cells a bit, the placement claim is dropped and
+       the scan hops are counted under the same bound.
+     - Hold buffers by domain pair in the hold report of R18.

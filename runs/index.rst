@@ -190,3 +190,13 @@ A dash means the stage was not reached.
      - -
      - 928,057
      - r16-clock-structure.rst
+   * - R17
+     - c38f1fc
+     - tap balance on both trees in measured passes, far west spine inverter at its columns, sample-clock leaf balance, root chains at clk_core's mean: seven clock-stage trials on one placement (t6f taken)
+     - +0.43
+     - 0
+     - +0.04
+     - -
+     - -
+     - 928,058
+     - r17-clock-balance.rst
