@@ -1,0 +1,82 @@
+R18 Release build of the R17 clock tree
+=======================================
+
+R18 builds the clock tree of run R17 through every stage to sign-off, as the candidate for
+release 1.2. It ran in one clean clone of main with an empty build folder:
+
+- ``make place NUM_CORES=10`` at commit 92864b1 (synthesis, floorplan, global placement in
+  2,488 s, placement in 534 s);
+- ``make signoff NUM_CORES=14 SIGNOFF_ARGS="--record -j 12"`` after the clone was brought to
+  c38f1fc, the R17 clock hooks. The clock stage ran (1,209 s), and global routing stopped in
+  its antenna repair;
+- the same command again after the clone was brought to 589eb85, which clears dont_touch on
+  the scan clock nets before global routing. Every stage up to the clock tree reported
+  ``inputs unchanged`` and kept its result, since each stamp hashes the content of its own
+  inputs, and global routing ran again.
+
+Commits between 92864b1 and 589eb85 change the clock hooks, the global-route hook and
+documents only.
+
+Clock stage
+-----------
+
+The stage log gave the same balance counts and chain figures as R17's trial t6f (235 core
+taps and 6 bus taps took buffers, six clk_smp chain stages, one on hclk), so the placement
+came out the same as the trials'. The clock report on placement parasitics at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Bar for routing (latest, skew)
+   * - clk_core
+     - 3.466
+     - 3.623
+     - 0.391
+     - 3.70, 0.52
+   * - hclk
+     - 3.359
+     - 3.482
+     - 0.242
+     - 3.62, 0.31
+   * - clk_smp
+     - 3.405
+     - 3.441
+     - 0.052
+     - 3.53, 0.53
+   * - scan_clk (mode shift)
+     - 3.517
+     - 3.680
+     - 0.391
+     - 3.70, 0.52
+
+The spread of the means was 0.107 ns at worst over ss, tt and ff. The stage's own repair
+ended with setup +0.43 ns, hold +0.04 ns and 38 hold buffers.
+
+Global routing
+--------------
+
+The first global route stopped after its first antenna iteration::
+
+   [INFO GRT-0012] Found 600 antenna violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net scan_clock_sample
+
+The clock stage keeps the scan_clk port net and the sample mux's feed out of its repair
+with dont_touch, which R16 added and which no routed run had met. The database refuses a
+diode on such a net. flow/hooks/pre_global_route.tcl now clears the flag on both nets,
+whose slew (0.55 ns at ss) is far under the 1.5 ns limit, so no other repair touches them.
+
+The second global route (1,111 s) ended without overflow on any layer. The antenna repair
+put 4,165, 1,737, 681, 235 and 127 diodes in its five iterations and left 4 nets over the
+rule for the detailed router. The flow's figures after its repair: setup +0.04 ns, hold
++0.05 ns, 4 hold buffers.
+
+Not run yet
+-----------
+
+Detailed routing, finishing, the ECO, sign-off, the project's own checks on sign-off's
+extraction, the hand-off views and the hold report had not finished when this record was
+written. The record is completed from the same clone.

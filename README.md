@@ -50,21 +50,29 @@ read paths, the SRAM clock advance, IR drop and power) are estimates.
 
 ## Status
 
-Main has moved past release 1.1, and nothing after commit 9cede7a is routed or signed off
-yet. Since then the floorplan keeps every cell out of the routing row along each SRAM north
-and south face (cut rows under a hard blockage, in place of the move before global routing),
-the clock report measures scan_clk in mode shift as well, and the clock tree has a fourth
+Main has moved past release 1.1, and nothing after commit 9cede7a is signed off yet. Since
+then the floorplan keeps every cell out of the routing row along each SRAM north and south
+face (cut rows under a hard blockage, in place of the move before global routing), the
+clock report measures scan_clk in mode shift as well, and the clock tree has a fourth
 structure. Run R15 (runs/r15-clock-diagnosis.rst) took the released tree apart at the clock
-stage and found its tail on a balance buffer that also drove a moved SRAM clock pin, on the
-two columns that also reached the outer bands, and on taps of up to 935 um. Run R16
-(runs/r16-clock-structure.rst) built the fourth structure at the clock stage (commit
-d2d345b): at ss on placement parasitics clk_core went from 3.62 ns mean, 4.23 ns latest and
-0.87 ns skew to 3.53, 3.74 and 0.39 ns, hclk from 3.57, 3.72 and 0.44 ns to 3.67, 3.81 and
-0.40 ns, and scan_clk in mode shift from 7.98 ns latest and 1.39 ns skew to 3.87 and 0.48
-ns. It does not yet clear the bar that the specification sets for going on to routing
-(latest register 3.70 ns for clk_core and 3.62 ns for hclk, skew 0.52 and 0.31 ns), so it
-has not been routed, and the clock rows of the table below are release 1.1's. Release 1.1 is built from its commit: `git checkout 9cede7a`, then `make
-signoff NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder.
+stage. Run R16 (runs/r16-clock-structure.rst) built the fourth structure, and run R17
+(runs/r17-clock-balance.rst) changed its tap balance, root chains and far west spine driver
+(commit c38f1fc). At ss on placement parasitics clk_core went from 4.23 ns latest register
+and 0.87 ns skew (R15) to 3.62 and 0.39 ns, hclk from 3.72 and 0.44 ns to 3.48 and 0.24 ns,
+clk_smp to 3.44 and 0.05 ns, and scan_clk in mode shift from 7.98 and 1.39 ns to 3.68 and
+0.39 ns, with the three trees' means within 0.11 ns at ss, tt and ff. Every tree clears the
+bar that the specification sets for going on to routing.
+
+Run R18 is the release build of this tree: `make place NUM_CORES=10` on a clean clone of
+92864b1 with an empty build folder, then `make signoff NUM_CORES=14 SIGNOFF_ARGS="--record
+-j 12"` on the same clone brought to 589eb85. Synthesis and placement took inputs whose
+content those later commits did not change, and every stage's stamp says so. Its first
+global route stopped in the antenna repair (ODB-0373: a diode on the scan clock nets, which
+the clock stage had left dont_touch), and 589eb85 clears that flag before global routing.
+Global routing then ended without overflow, with 6,945 diodes and 4 nets left over the
+antenna rule for the detailed router. R18 is not finished, so the table below still gives
+release 1.1's figures. Release 1.1 is built from its commit: `git checkout 9cede7a`, then
+`make signoff NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder.
 
 Run R14 (runs/r14-clean-signoff.rst) built commit 9cede7a from an empty build folder in one
 `make signoff`. Its stages repeated R12's up to global routing and its timing repair, and
