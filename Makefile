@@ -163,7 +163,7 @@ hold-document: handoff
 	@[ -n "$(RUN)" ] || { echo "hold-document: name the run that built the database, RUN=Rnn"; exit 1; }
 	python3 scripts/hold_document.py --odb $(HANDOFF_FROM)/7_eco.odb --sram-views $(VIEWS) \
 	  --spef '$(HANDOFF)/atyrau_demod_{corner}.spef' --signoff-report $(SIGNOFF_OUT)/report.json \
-	  --run $(RUN) --work $(HANDOFF)/check/hold --out $(HANDOFF)/hold_report.rst
+	  --run $(RUN) --work $(HANDOFF)/check/hold --out doc/generated/hold_report.rst
 
 # The pin, supply-pin and clock-insertion tables of doc/integration.rst, which
 # are committed with the run named by RUN.

@@ -188,7 +188,7 @@ release 1.1.
 | `make signoff` | every stage to GDS, then `signoff run signoff/atyrau_demod.toml` and the project's own checks |
 | `make picture` | draws `build/picture/layout.png` (1600 by 1150) and `layout-small.png` (700 wide) from `7_eco.odb`, or `6_final.odb` when the ECO has not run: routed metal, macro names, the clock trunk and its taps; `PICTURE_ODB=` draws any other stage and `PICTURE_CAPTION=` names the run |
 | `make handoff` | the hand-off views of the ECO's database in `build/handoff` (GDS, abstract LEF, netlist, SPEF, Liberty and standalone SDC at three corners and both modes), each read back by its consumer (`scripts/handoff_readback.py`) |
-| `make hold-document RUN=Rnn` | the hold report by domain pair, mode and corner (`scripts/hold_document.py`), with sign-off's figures for the same database |
+| `make hold-document RUN=Rnn` | writes doc/generated/hold_report.rst, the hold report by domain pair, mode and corner (`scripts/hold_document.py`), with sign-off's figures for the same database |
 | `make integration-tables RUN=Rnn` | the generated pin, supply-pin and clock-insertion tables of the integration notes |
 | `ODB=... SRAM_VIEWS=... OUTPUT=paths.csv openroad -exit scripts/clock_paths.tcl`, then `python3 scripts/clock_diagnosis.py paths.csv --out diagnosis.txt` | every clock pin's path back to its port, stage by stage (cell, delay, input slew, fanout, net span), and the histograms and stage tables against the clock budget (`CORNER=`, `MODE=shift`, `SPEF=` optional) |
 | `python3 tests/cases/gen_cases.py` | writes the bench vectors from the reference model |
