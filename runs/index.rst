@@ -202,11 +202,11 @@ A dash means the stage was not reached.
      - r17-clock-balance.rst
    * - R18
      - 92864b1, c38f1fc, 589eb85
-     - release build of the R17 tree in one clean clone (placement at 92864b1, the rest at 589eb85 with unchanged earlier stages kept by content); clock stage clears the bar; first global route stopped on a dont_touch scan clock net (ODB-0373), second ends without overflow; in progress
+     - release build of the R17 tree in one clean clone (placement at 92864b1, the rest at 589eb85 with unchanged earlier stages kept by content); clock stage clears the bar; first global route stopped on a dont_touch scan clock net (ODB-0373), second ends without overflow; detailed route 0 violations; ECO and sign-off in progress
      - +0.04
      - 0
      - +0.05
      - 0
-     - -
+     - 0
      - -
      - r18-release.rst

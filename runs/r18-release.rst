@@ -74,9 +74,21 @@ put 4,165, 1,737, 681, 235 and 127 diodes in its five iterations and left 4 nets
 rule for the detailed router. The flow's figures after its repair: setup +0.04 ns, hold
 +0.05 ns, 4 hold buffers.
 
+Detailed routing
+----------------
+
+Detailed routing took 4,842 s. Its first pass left 57,384 violations (R14: 57,593), and
+the optimisation iterations reached 0. Three antenna rounds followed, each with a detailed
+route of its own: 35 diodes (99 violations after the first pass, then 0), 33 diodes (14,
+then 0), and the stage ended with 0 violations and 3 nets over the antenna rule, which the
+ECO's antenna passes take. 3,802,481 um of wire and 686,414 vias, nothing on met5::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 3 net violations.
+
 Not run yet
 -----------
 
-Detailed routing, finishing, the ECO, sign-off, the project's own checks on sign-off's
-extraction, the hand-off views and the hold report had not finished when this record was
-written. The record is completed from the same clone.
+Finishing, the ECO, sign-off, the project's own checks on sign-off's extraction, the
+hand-off views and the hold report had not finished when this record was written. The
+record is completed from the same clone.

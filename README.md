@@ -70,8 +70,9 @@ content those later commits did not change, and every stage's stamp says so. Its
 global route stopped in the antenna repair (ODB-0373: a diode on the scan clock nets, which
 the clock stage had left dont_touch), and 589eb85 clears that flag before global routing.
 Global routing then ended without overflow, with 6,945 diodes and 4 nets left over the
-antenna rule for the detailed router. R18 is not finished, so the table below still gives
-release 1.1's figures. Release 1.1 is built from its commit: `git checkout 9cede7a`, then
+antenna rule for the detailed router. Detailed routing ended with 0 violations and 3 nets
+over the antenna rule for the ECO's antenna passes. R18's ECO and sign-off had not finished
+when this was written, so the table below still gives release 1.1's figures. Release 1.1 is built from its commit: `git checkout 9cede7a`, then
 `make signoff NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder.
 
 Run R14 (runs/r14-clean-signoff.rst) built commit 9cede7a from an empty build folder in one
