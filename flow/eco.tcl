@@ -491,24 +491,37 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
 
   # ROOT CHAINS
   # The chains at the roots of clk_smp and hclk were set on placement
-  # parasitics. In the first round each gains or loses whole clkbuf_4 stages
-  # until its mean insertion at the slow corner is within half a stage of
-  # clk_core's.
+  # parasitics. In the first round each gains or loses whole clkbuf_4 stages,
+  # as at the clock stage, so that its latest register at the slow corner is
+  # at the nearest stage of clk_core's mean insertion and its mean within
+  # 0.30 ns of clk_core's. Matching the means instead added two stages to hclk
+  # and put its latest register past the insertion target (run R18).
   if {$round == 1} {
     source [file dirname [info script]]/hooks/clock_figures.tcl
     set stage_ns 0.23
+    set spread_ns 0.30
     set retuned {}
 
-    proc slow_mean_ns {clock} {
-      lassign [::clock_arrival::measure $clock] name pins means
-      return [expr {[dict get $means slow] * 1e9}]
+    proc slow_tree_figures {} {
+      set figures {}
+      dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set values {}
+        dict for {pin corners} $pins { lappend values [expr {[dict get $corners slow] * 1e9}] }
+        dict set figures $clock [list [mean_of $values] [tcl::mathfunc::max {*}$values]]
+      }
+      return $figures
     }
 
-    set core_mean [slow_mean_ns clk_core]
+    set figures [slow_tree_figures]
+    set core_mean [lindex [dict get $figures clk_core] 0]
     foreach {clock mux} {clk_smp u_smp_clock_mux.u_mux hclk u_bus_clock_mux.u_mux} {
       set mux_inst [$block findInst $mux]
       set root_net [[$mux_inst findITerm X] getNet]
-      set stages [expr {round(($core_mean - [slow_mean_ns $clock]) / $stage_ns)}]
+      lassign [dict get $figures $clock] mean latest
+      set stages [expr {round(($core_mean - $latest) / $stage_ns)}]
+      set least [expr {int(ceil(($core_mean - $spread_ns - $mean) / $stage_ns))}]
+      if {$stages < $least} { set stages $least }
+      puts [format "eco: %s mean %.3f ns, latest %.3f ns, clk_core mean %.3f ns" $clock $mean $latest $core_mean]
       lassign [$mux_inst getLocation] x y
       for {set stage 1} {$stage <= $stages} {incr stage} {
         insert_buffer -net [[[$mux_inst findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
