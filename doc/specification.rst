@@ -1137,7 +1137,8 @@ cells from the mux to a flop, and bounds what each stage drives instead.
   step of the mean insertion of clk_core at ss, with each tree's mean within 0.30 ns of
   clk_core's. Chains that matched the means exactly put hclk's latest register 0.28 ns past
   clk_core's mean (run R16), and a chain that stopped a step short left clk_smp 0.3 ns
-  early, where scan_clk's skew began (run R17). The tree builder does not balance gated against free
+  early, where scan_clk's skew began (run R17). The ECO applies the same rule again on its
+  extraction of the routed database, adding or taking away whole stages. The tree builder does not balance gated against free
   branches: the five free sample-clock registers (the reset synchroniser and the sample
   toggle) sat 0.15 ns before the twenty behind its gates, and scan_clk took them as the
   start of its skew. Clock buffers at the input of each early group of registers that

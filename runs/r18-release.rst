@@ -14,8 +14,11 @@ release 1.2. It ran in one clean clone of main with an empty build folder:
   ``inputs unchanged`` and kept its result, since each stamp hashes the content of its own
   inputs, and global routing ran again.
 
-Commits between 92864b1 and 589eb85 change the clock hooks, the global-route hook and
-documents only.
+- ``make eco NUM_CORES=14`` after the clone was brought to 6179a14, which gives the ECO the
+  clock stage's root-chain rule (see below).
+
+Commits between 92864b1 and 6179a14 change the clock hooks, the global-route hook, the ECO
+script, the hold report's output path and documents only.
 
 Clock stage
 -----------
@@ -86,9 +89,24 @@ ECO's antenna passes take. 3,802,481 um of wire and 686,414 vias, nothing on met
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 3 net violations.
 
+Finishing and the ECO
+---------------------
+
+Finishing took 743 s. The first ECO (on 589eb85's script) retuned the root chains on its
+extraction by matching the means, as the released tree's ECO did, and added two stages to
+hclk and one to clk_smp, against the clock stage's rule that puts each short tree's latest
+register at clk_core's mean. That ECO was stopped before it ended. Commit 6179a14 gives the
+ECO the clock stage's rule, and ``make eco NUM_CORES=14`` ran it again in the same clone,
+every earlier stage kept by its stamp. On the ECO's own extraction before repair, at ss::
+
+   eco: clk_smp mean 3.065 ns, latest 3.260 ns, clk_core mean 3.235 ns
+   eco: clk_smp root chain changed by 0 stages
+   eco: hclk mean 2.837 ns, latest 2.938 ns, clk_core mean 3.235 ns
+   eco: hclk root chain changed by 1 stages
+
 Not run yet
 -----------
 
-Finishing, the ECO, sign-off, the project's own checks on sign-off's extraction, the
-hand-off views and the hold report had not finished when this record was written. The
-record is completed from the same clone.
+Sign-off, the project's own checks on sign-off's extraction, the hand-off views and the
+hold report had not run when this record was written. The record is completed from the
+same clone.
