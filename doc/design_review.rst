@@ -284,7 +284,9 @@ parasitics) unless a routed run is named.
      - The bar stays as the derivation from one run that the clock section gives, and it
        is set again from the first routed run of the new tree. The spread of the means and
        scan_clk are added to it.
-     - Open until the first routed run of the new tree.
+     - R18 on the ECO's own extraction: routing moved clk_core's latest register by
+       -0.04 ns and its skew by +0.31 ns, against -0.25 and +0.03 ns assumed. The bar is
+       open until it is set again from R18's sign-off.
    * - C5
      - A clkbuf_4 root chain takes 2.15, 1.17 and 0.78 ns at ss, tt and ff (ratio 0.36)
        and the clk_core path 3.17, 1.97 and 1.46 ns (0.46), so clk_smp matched at ss lands

@@ -201,8 +201,8 @@ A dash means the stage was not reached.
      - 928,058
      - r17-clock-balance.rst
    * - R18
-     - 92864b1, c38f1fc, 589eb85
-     - release build of the R17 tree in one clean clone (placement at 92864b1, the rest at 589eb85 with unchanged earlier stages kept by content); clock stage clears the bar; first global route stopped on a dont_touch scan clock net (ODB-0373), second ends without overflow; detailed route 0 violations; ECO and sign-off in progress
+     - 92864b1, c38f1fc, 589eb85, 6179a14
+     - release build of the R17 tree in one clean clone (placement at 92864b1, the rest at 589eb85 with unchanged earlier stages kept by content); clock stage clears the bar; first global route stopped on a dont_touch scan clock net (ODB-0373), second ends without overflow; detailed route 0 violations; ECO ends with hold +0.050 ns; on the ECO's extraction clk_core 3.58 ns latest and 0.70 ns skew; sign-off not run
      - +0.04
      - 0
      - +0.05

@@ -104,9 +104,61 @@ every earlier stage kept by its stamp. On the ECO's own extraction before repair
    eco: hclk mean 2.837 ns, latest 2.938 ns, clk_core mean 3.235 ns
    eco: hclk root chain changed by 1 stages
 
+The ECO (2,993 s) ended after one round::
+
+   eco: round 1 ends with hold 0.050 ns, 0 slew and 0 capacitance misses, 0 antenna nets
+
+with setup +0.47 ns on its own extraction, and the detailed route of the round ended with
+0 violations.
+
+Clock report on the routed tree
+-------------------------------
+
+``scripts/clock_report.tcl`` on 7_eco.odb with the ECO's own extraction (OpenRCX with the
+kit's rules: the ECO's round-1 SPEF at ss and ff, and a tt extraction of 7_eco.odb by
+flow/extract_session.tcl), not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (ss)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Clock stage (latest, skew)
+   * - clk_core
+     - 3.235
+     - 3.579
+     - 0.701 (0.363 at tt, 0.220 at ff)
+     - 3.623, 0.391
+   * - hclk
+     - 3.030
+     - 3.130
+     - 0.221
+     - 3.482, 0.242
+   * - clk_smp
+     - 3.057
+     - 3.090
+     - 0.050
+     - 3.441, 0.052
+   * - scan_clk (mode shift)
+     - 3.271
+     - 3.624
+     - 0.701
+     - 3.680, 0.391
+
+The spread of the means is 0.205 ns at worst. hclk and clk_smp meet their targets, and
+clk_core and scan_clk miss both: 3.58 ns against 3.5 ns and 0.70 ns against 0.6 ns at ss.
+clk_core's earliest register is u_corr_bank.g_lane[6].u_lane.segment_b[3]_reg (2.879 ns)
+and its latest u_deinterleaver.di0_wr_data[24]_reg. Routing and the ECO moved clk_core's
+latest register by -0.04 ns and its skew by +0.31 ns, where the bar had assumed -0.25 and
++0.03 ns from the released tree, so the bar for routing does not carry over to this tree
+(design review C4). Why the routed skew opens up has not been read yet: the next step is
+``scripts/clock_paths.tcl`` with SPEF on this database, against the clock stage's paths.
+
 Not run yet
 -----------
 
 Sign-off, the project's own checks on sign-off's extraction, the hand-off views and the
-hold report had not run when this record was written. The record is completed from the
-same clone.
+hold report had not run when this record was written. The clone and its build folder are
+kept, so ``make signoff`` there keeps every stage through the ECO.

@@ -71,8 +71,14 @@ global route stopped in the antenna repair (ODB-0373: a diode on the scan clock 
 the clock stage had left dont_touch), and 589eb85 clears that flag before global routing.
 Global routing then ended without overflow, with 6,945 diodes and 4 nets left over the
 antenna rule for the detailed router. Detailed routing ended with 0 violations and 3 nets
-over the antenna rule for the ECO's antenna passes. R18's ECO and sign-off had not finished
-when this was written, so the table below still gives release 1.1's figures. Release 1.1 is built from its commit: `git checkout 9cede7a`, then
+over the antenna rule for the ECO's antenna passes. The ECO first matched the root chains'
+means as before and was stopped; with the clock stage's rule (6179a14) it ended after one
+round with hold +0.050 ns, setup +0.47 ns and no slew, capacitance or antenna miss on its
+own extraction. On that extraction the clock report gives hclk 3.13 ns latest and 0.22 ns
+skew and clk_smp 3.09 and 0.05 ns, inside the targets, but clk_core 3.58 ns and 0.70 ns
+and scan_clk 3.62 and 0.70 ns, over them: routing opened clk_core's skew from 0.39 ns at
+the clock stage, which the bar for routing had not allowed for (runs/r18-release.rst).
+Sign-off has not run on R18, so the table below still gives release 1.1's figures. Release 1.1 is built from its commit: `git checkout 9cede7a`, then
 `make signoff NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder.
 
 Run R14 (runs/r14-clean-signoff.rst) built commit 9cede7a from an empty build folder in one
