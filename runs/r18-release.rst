@@ -153,8 +153,25 @@ clk_core's earliest register is u_corr_bank.g_lane[6].u_lane.segment_b[3]_reg (2
 and its latest u_deinterleaver.di0_wr_data[24]_reg. Routing and the ECO moved clk_core's
 latest register by -0.04 ns and its skew by +0.31 ns, where the bar had assumed -0.25 and
 +0.03 ns from the released tree, so the bar for routing does not carry over to this tree
-(design review C4). Why the routed skew opens up has not been read yet: the next step is
-``scripts/clock_paths.tcl`` with SPEF on this database, against the clock stage's paths.
+(design review C4).
+
+``scripts/clock_paths.tcl`` with the ss SPEF and ``scripts/clock_diagnosis.py`` read the
+routed tree. The column inputs are now reached at 1.47 to 1.70 ns, against 1.62 to 1.89 ns
+at the clock stage, and the trunk and column stages that drive long wires came out 0.05 to
+0.15 ns faster than their placement estimate, while the clkbuf_2 balance chains, which
+drive almost no wire, did not. So the taps that the balance lifted most are now the late
+ones, and the ones it left alone the early ones::
+
+   kind           budget              all       latest 100     earliest 100
+   balance           0.2    0.576 (0.816)    0.661 (0.793)    0.325 (0.480)
+   column           0.55    0.460 (0.642)    0.405 (0.414)    0.540 (0.568)
+
+The earliest registers sit on column 0 (mean 3.047 ns, earliest 2.879 ns), the latest
+behind the outer columns and four-stage balance chains. Most flops lie within 3.0 to
+3.4 ns (15,737 of 15,950); 126 are later than 3.4 ns and 87 earlier than 3.0 ns. The
+balance was set on placement estimates that do not see the routed wires; setting it on the
+ECO's extraction, as the ECO already does for the root chains, is the next step, as is an
+estimate whose clock wire resistance and capacitance follow the routed layers.
 
 Not run yet
 -----------
