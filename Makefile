@@ -95,7 +95,7 @@ ECO_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(WORK)/reports/sky130hd/atyrau_dem
 
 eco: final
 	@mkdir -p $(STAMPS)
-	@hash=$$( { sha256sum flow/eco.tcl flow/extract.tcl flow/extract_session.tcl flow/hooks/clock_figures.tcl; cat $(STAMPS)/final; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum flow/eco.tcl flow/clock_taps.tcl flow/extract.tcl flow/extract_session.tcl flow/hooks/clock_figures.tcl; cat $(STAMPS)/final; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(STAMPS)/eco ] && [ "$$(cat $(STAMPS)/eco)" = "$$hash" ] && [ -f $(RESULTS)/7_eco.gds ]; then \
 	  echo "eco: inputs unchanged, kept 7_eco.gds"; \
 	else \

@@ -489,30 +489,53 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   global_route -start_incremental -allow_congestion
 
 
-  # ROOT CHAINS
-  # The chains at the roots of clk_smp and hclk were set on placement
-  # parasitics. In the first round each gains or loses whole clkbuf_4 stages,
-  # as at the clock stage, so that its latest register at the slow corner is
-  # at the nearest stage of clk_core's mean insertion and its mean within
-  # 0.30 ns of clk_core's. Matching the means instead added two stages to hclk
-  # and put its latest register past the insertion target (run R18).
+  # TAP BALANCE AND ROOT CHAINS
+  # Both are set on placement parasitics at the clock stage. In the first
+  # round the taps of the trunk trees are balanced again on the extraction
+  # (flow/clock_taps.tcl), and then the chains at the roots of clk_smp and
+  # hclk each gain or lose whole clkbuf_4 stages, as at the clock stage, so
+  # that the latest register of each at the slow corner is at the nearest
+  # stage of clk_core's mean insertion and its mean within 0.30 ns of
+  # clk_core's. Matching the means instead added two stages to hclk and put
+  # its latest register past the insertion target (run R18). The chains are
+  # judged on the figures that the tap balance is expected to leave, since
+  # the nets it changed have only placement estimates until they are routed.
   if {$round == 1} {
     source [file dirname [info script]]/hooks/clock_figures.tcl
+    source [file dirname [info script]]/clock_taps.tcl
     set stage_ns 0.23
     set spread_ns 0.30
+    set tap_step_ns 0.19
+    set tap_margin_ns 0.08
     set retuned {}
 
-    proc slow_tree_figures {} {
-      set figures {}
-      dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        set values {}
-        dict for {pin corners} $pins { lappend values [expr {[dict get $corners slow] * 1e9}] }
-        dict set figures $clock [list [mean_of $values] [tcl::mathfunc::max {*}$values]]
+    # Insertion of every register at the slow corner, by clock and timing name.
+    set slow {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      dict for {pin corners} $pins {
+        dict set slow $clock [get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
       }
-      return $figures
     }
-
-    set figures [slow_tree_figures]
+    set shifts {}
+    foreach {tree clock} {core clk_core bus hclk} {
+      lassign [rebalance_taps $tree [dict get $slow $clock] $tap_step_ns $tap_margin_ns] moved rerouted
+      set shifts [dict merge $shifts $moved]
+      set retuned [dict merge $retuned $rerouted]
+    }
+    set figures {}
+    dict for {clock pins} $slow {
+      set values {}
+      set named {}
+      dict for {name value} $pins {
+        if {[dict exists $shifts $name]} { set value [expr {$value + [dict get $shifts $name]}] }
+        lappend values $value
+        lappend named [list $value $name]
+      }
+      dict set figures $clock [list [mean_of $values] [tcl::mathfunc::max {*}$values]]
+      set named [lsort -real -index 0 $named]
+      puts [format "eco: %s expected after the tap balance: mean %.3f ns, latest %.3f ns (%s), earliest %.3f ns (%s)" \
+        $clock [mean_of $values] {*}[lindex $named end] {*}[lindex $named 0]]
+    }
     set core_mean [lindex [dict get $figures clk_core] 0]
     foreach {clock mux} {clk_smp u_smp_clock_mux.u_mux hclk u_bus_clock_mux.u_mux} {
       set mux_inst [$block findInst $mux]
@@ -700,3 +723,4 @@ write_verilog -remove_cells $physical $results/7_eco.v
 
 # The last round's extraction stands for the timing after the ECO.
 report_slack after
+report_clock_figures
