@@ -1127,6 +1127,17 @@ cells from the mux to a flop, and bounds what each stage drives instead.
   left taps 0.15 ns past the latest, and the bus taps, which had no balance, set hclk's
   0.40 ns of skew (run R16). Balanced on each tap's latest register instead of its mean,
   the tree's latest register came out 0.03 ns later (run R17).
+- Balance after routing. The balance above is set on placement parasitics. Routed, the
+  trunk and column stages, which drive long wires, came out 0.05 to 0.15 ns faster than
+  their estimates, while the clkbuf_2 chains, which drive almost no wire, did not: the taps
+  with the longest chains became the latest and those without one the earliest, and
+  clk_core's skew opened from 0.39 ns at the clock stage to 0.70 ns (run R18). The ECO
+  therefore balances the taps of clk_core and hclk again on its own extraction of the routed
+  database, before any other change (``flow/clock_taps.tcl``). Each tap gains or loses
+  whole stages at the tap end of its chain, counted at 0.19 ns a stage (the routed chains'
+  stages take 0.18 to 0.22 ns each at ss), so that its mean lands nearest a target 0.08 ns
+  below the latest tap that has no chain, which cannot be made earlier. The ECO's
+  extraction of the round then shows what the balance gave.
 - hclk. A root buffer drives the south band to its middle, an inverter there drives on to a
   second inverter at the middle of the bus taps, and that drives every bus tap. At the east
   end of the south band that last net spanned 1.7 mm of taps. Below the taps hclk is built
@@ -1138,7 +1149,8 @@ cells from the mux to a flop, and bounds what each stage drives instead.
   clk_core's. Chains that matched the means exactly put hclk's latest register 0.28 ns past
   clk_core's mean (run R16), and a chain that stopped a step short left clk_smp 0.3 ns
   early, where scan_clk's skew began (run R17). The ECO applies the same rule again on its
-  extraction of the routed database, adding or taking away whole stages. The tree builder does not balance gated against free
+  extraction of the routed database, adding or taking away whole stages, on the figures that
+  its tap balance is expected to leave. The tree builder does not balance gated against free
   branches: the five free sample-clock registers (the reset synchroniser and the sample
   toggle) sat 0.15 ns before the twenty behind its gates, and scan_clk took them as the
   start of its skew. Clock buffers at the input of each early group of registers that
