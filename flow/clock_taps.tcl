@@ -1,4 +1,7 @@
-# TAP BALANCE ON EXTRACTED PARASITICS
+# CLOCK TREE REPAIR ON EXTRACTED PARASITICS
+# Two steps of the ECO's first round: the tap balance, and the clock pin slew.
+
+# TAP BALANCE
 # The clock stage balances the taps of the trunk trees with chains of
 # clkbuf_2 stages at each tap driver's input, on placement parasitics. Routed,
 # the trunk and column stages, which drive long wires, come out 0.05 to
@@ -135,4 +138,88 @@ proc rebalance_taps {tree slow step_ns margin_ns} {
   puts [format "eco: tap balance of %s: %d taps, target %.3f ns, %d stages added, %d taken out, expected tap means %.3f to %.3f ns" \
     $tree [dict size $taps] $target $added $removed [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
   return [list $shifts $rerouted]
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds the slew at every register clock pin to 150 ps at
+# tt_025C_1v80. R19 met it everywhere but at the seven registers of one clock
+# gate copy (_134835__copy_5, sdlclkp_4, 150.61 ps), whose net spans 111 um.
+# The ECO times ss and ff only; on R19's sign-off extraction the slew at those
+# clock pins was 1.65 to 1.70 times as large at ss as at tt, so a pin over
+# 0.24 ns at ss (150 ps times 1.70, less 6%) marks its driver. A clock buffer
+# or inverter takes the next size, a smaller clock gate becomes sdlclkp_4, and
+# an sdlclkp_4, the largest, gets a copy beside it that takes the half of its
+# loads on the far side along the longer extent of their spread. Returns the
+# nets that lost loads without a new cell on them, which must be routed again.
+proc repair_clock_pin_slew {limit_ns} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach pin [get_pins [sta::all_registers -clock_pins]] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit_ns} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {![dict exists $over $name] || [dict get $over $name] < $slew} { dict set over $name $slew }
+    }
+  }
+  set rerouted {}
+  dict for {name slew} $over {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { error "clock pin slew: no instance $name" }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(sky130_fd_sc_hd__clk(buf|inv))_([0-9]+)$} $master -> base kind size] && $size < 16} {
+      set stronger ${base}_[expr {$size * 2}]
+      replace_cell [$inst getName] $stronger
+      puts [format "eco: clock pin slew %.3f ns below %s: %s -> %s" $slew $name $master $stronger]
+    } elseif {[regexp {^sky130_fd_sc_hd__sdlclkp_[12]$} $master]} {
+      replace_cell [$inst getName] sky130_fd_sc_hd__sdlclkp_4
+      puts [format "eco: clock pin slew %.3f ns below %s: %s -> sky130_fd_sc_hd__sdlclkp_4" $slew $name $master]
+    } elseif {$master eq "sky130_fd_sc_hd__sdlclkp_4"} {
+      set output [[$inst findITerm GCLK] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[$iterm getAvgXY]] }
+      }
+      if {[llength $loads] < 2} { puts "eco: clock pin slew [format %.3f $slew] ns below $name left, one load"; continue }
+      set xs [lmap load $loads { lindex $load 2 }]
+      set ys [lmap load $loads { lindex $load 3 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+      lassign [$inst getLocation] gate_x gate_y
+      set gate_at [expr {$axis == 2 ? $gate_x : $gate_y}]
+      set sorted [lsort -integer -index $axis $loads]
+      set half [expr {[llength $sorted] / 2}]
+      # The far side is the one whose end lies farther from the gate.
+      if {abs([lindex $sorted end $axis] - $gate_at) >= abs([lindex $sorted 0 $axis] - $gate_at)} {
+        set moved [lrange $sorted end-[expr {$half - 1}] end]
+      } else {
+        set moved [lrange $sorted 0 [expr {$half - 1}]]
+      }
+      set copy_name [$inst getName]_split
+      set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+      if {$copy eq "NULL"} { error "clock pin slew: an instance named $copy_name exists already" }
+      # Each load is {iterm 1 x y}, as getAvgXY gives its flag before the point.
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 2 }]] / double([llength $moved]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 3 }]] / double([llength $moved]))}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK GATE SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { error "clock pin slew: $name/$pin is not connected" }
+        [$copy findITerm $pin] connect $net
+      }
+      set branch [odb::dbNet_create $block ${copy_name}_clock]
+      [$copy findITerm GCLK] connect $branch
+      foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      dict set rerouted [$output getName] $output
+      puts [format "eco: clock pin slew %.3f ns below %s: %d of %d loads moved to %s" $slew $name [llength $moved] [llength $loads] $copy_name]
+    } else {
+      puts [format "eco: clock pin slew %.3f ns below %s (%s) left, no stronger cell" $slew $name $master]
+    }
+  }
+  puts "eco: clock pin slew over $limit_ns ns at the slow corner: [dict size $over] drivers"
+  return $rerouted
 }

@@ -570,6 +570,8 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
       if {$stages != 0} { dict set retuned [$root_net getName] $root_net }
       puts [format "eco: %s root chain changed by %d stages" $clock $stages]
     }
+    # Clock pins over the slew limit, from the extraction (flow/clock_taps.tcl).
+    set retuned [dict merge $retuned [repair_clock_pin_slew 0.24]]
     report_clock_figures
 
   } else {
