@@ -1138,6 +1138,14 @@ cells from the mux to a flop, and bounds what each stage drives instead.
   stages take 0.18 to 0.22 ns each at ss), so that its mean lands nearest a target 0.08 ns
   below the latest tap that has no chain, which cannot be made earlier. The ECO's
   extraction of the round then shows what the balance gave.
+- Clock pin slew. Sign-off holds every register and SRAM clock pin to 150 ps at tt. The
+  ECO times ss and ff only, so in its first round it takes a pin over 0.24 ns at ss as
+  over the limit: on sign-off's extraction of run R19 the slew at the clock pins was 1.65
+  to 1.70 times as large at ss as at tt, and 0.24 ns is 150 ps times 1.70 less 6%. The
+  driver of such a pin takes the next clock buffer or inverter size, or, where it is an
+  sdlclkp_4, the largest clock gate, a copy of the gate beside the far half of its loads.
+  In R19 one gate copy with seven registers over 111 um read 150.61 ps at tt and failed
+  sign-off.
 - hclk. A root buffer drives the south band to its middle, an inverter there drives on to a
   second inverter at the middle of the bus taps, and that drives every bus tap. At the east
   end of the south band that last net spanned 1.7 mm of taps. Below the taps hclk is built

@@ -109,6 +109,33 @@ u_out_fifo.ram_wr_addr[3]_reg (2.872 ns), its latest u_corr_bank.g_lane[7].u_lan
 against R18's 126 flops above 3.4 ns and 87 below 3.0 ns. The diagnosis counts the ECO's
 added stages as "other", since their names are not the clock stage's.
 
+Sign-off
+--------
+
+``make signoff NUM_CORES=14 SIGNOFF_ARGS="--record -j 12"`` (3,712 s to its last check,
+DRC): **SIGNOFF FAIL**, 27 checks pass and one fails::
+
+   FAIL  clocks       14 of 16 items passed, 1982 s
+           fail slew/func/tt_025C_1v80: 150.61 ps (at most 150), u_tracking.state_previous_re[1][4]_reg/CLK; 7 of 16658 pins over
+           fail slew/shift/tt_025C_1v80: 150.61 ps (at most 150), u_tracking.state_previous_re[1][4]_reg/CLK; 7 of 16658 pins over
+
+The seven pins are the registers of one clock gate copy, _134835__copy_5 (sdlclkp_4, 111 um
+of net), which read 0.2556 ns at ss on the same extraction; the next drivers were two
+SRAM clock lead buffers (clkbuf_1) at 148 ps at tt and 0.244 ns at ss, and clock gates at
+139 ps. Release 1.1's worst was 140 ps. The ECO times ss and ff only and did not see it.
+Everything else passed: setup +0.369 ns at ss, hold +0.051 ns at ff, +0.141 ns at tt and
++0.374 ns at ss in both modes; electrical (worst slew 0.095 ns at an SRAM mask pin), antenna,
+DRC (236 rules), LVS, routing, parasitics, IR drop (0.34%), port skew, the logic checks,
+gate-level simulation, mutants and coverage. The project's own checks all passed on
+sign-off's extraction, among them the clock report with the same figures as on the ECO's
+extraction (``CLOCK: PASS skew 0.509 ns, insertion 3.381 ns, spread 0.192 ns over 3
+corners, scan_clk in mode shift skew 0.509 ns, insertion 3.426 ns``), hold (tt +0.141 ns,
+94 hold buffers, 0.11% of cell area), scan shift, four-state reset, SRAM pin slew (0.095 ns)
+and utilization (47.7%). ``make handoff`` read every view back (570 s).
+
+Commit 2dc0307 gives the ECO a clock pin slew step, and run R20 (runs/r20-release.rst)
+runs the ECO and sign-off again.
+
 Layout
 ------
 
