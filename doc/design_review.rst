@@ -285,8 +285,11 @@ parasitics) unless a routed run is named.
        is set again from the first routed run of the new tree. The spread of the means and
        scan_clk are added to it.
      - R18 on the ECO's own extraction: routing moved clk_core's latest register by
-       -0.04 ns and its skew by +0.31 ns, against -0.25 and +0.03 ns assumed. The bar is
-       open until it is set again from R18's sign-off.
+       -0.04 ns and its skew by +0.31 ns, against -0.25 and +0.03 ns assumed. With the
+       ECO's tap balance on its extraction (R19, sign-off's extraction) the change from the
+       clock stage was -0.24 ns on latest and +0.12 ns on skew for clk_core, -0.36 and
+       -0.02 ns for hclk, -0.35 and 0.00 ns for clk_smp. The bar stands as derived; the
+       balance it assumed now comes from the ECO.
    * - C5
      - A clkbuf_4 root chain takes 2.15, 1.17 and 0.78 ns at ss, tt and ff (ratio 0.36)
        and the clk_core path 3.17, 1.97 and 1.46 ns (0.46), so clk_smp matched at ss lands
@@ -355,7 +358,7 @@ trees' latest register below clk_core's mean. The committed tree balances on tap
        not taken, since it puts hclk's latest register 0.12 ns past clk_core's mean,
        against hclk's own bar.
      - R17 trial t6g (scan_clk skew 0.412 ns with a six-stage sample chain, 0.555 ns in
-       t6f with five). R18 for the committed tree.
+       t6f with five). R20 for the committed tree (scan_clk skew 0.498 ns at ss).
    * - D2
      - The hclk chain has to land in a window 0.02 ns wide, while one clkbuf_4 moves the
        tree by 0.21 to 0.25 ns.
@@ -363,7 +366,7 @@ trees' latest register below clk_core's mean. The committed tree balances on tap
      - The chain now aims at the nearest step of clk_core's mean with the spread of the
        means held to 0.30 ns, a window wider than one step. No trim by cell size.
      - R17 trials (hclk one stage in every trial, spread 0.14 to 0.27 ns over three
-       corners). R18.
+       corners). R20 (one hclk stage, spread 0.190 ns).
    * - D3
      - scan_clk reaches the sample mux through a clkbuf_16 and 1.25 mm of wire, so if
        clk_smp's own run is shorter, clk_smp lands 0.3 ns late in mode shift.
@@ -371,7 +374,7 @@ trees' latest register below clk_core's mean. The committed tree balances on tap
      - None needed as measured: the clk_smp port net also runs to the mux beside
        sample_capture (1.67 mm of half-perimeter, 0.85 ns of slew at the mux), and in mode
        shift the sample clock comes 0.06 ns earlier than in func.
-     - R17 trials (shift rows at three corners). R18.
+     - R17 trials (shift rows at three corners). R20.
    * - D4
      - The far east spine net stays at 1.4 mm, so the far east columns become the late
        ones once the far west inverter moves.
@@ -386,7 +389,7 @@ trees' latest register below clk_core's mean. The committed tree balances on tap
      - minor
      - Open. Hold at the macro pins rests on the flops' clock-to-output at ff (about
        0.21 ns) and is judged by sign-off.
-     - Sign-off hold of R18.
+     - Sign-off hold of R20 (+0.047 ns at ff).
    * - D6
      - The bars for hclk and clk_smp imply routing changes that the plan does not state,
        "the same change" for scan_clk names no tree, the hclk tap and leaf row is 0.10 ns
@@ -404,4 +407,4 @@ trees' latest register below clk_core's mean. The committed tree balances on tap
      - minor
      - The figure is restated with four cells a bit, the placement claim is dropped and
        the scan hops are counted under the same bound.
-     - Hold buffers by domain pair in the hold report of R18.
+     - Hold buffers by domain pair in the hold report of R20.

@@ -210,3 +210,23 @@ A dash means the stage was not reached.
      - 0
      - -
      - r18-release.rst
+   * - R19
+     - 2c1d29a
+     - ECO balances the taps again on its extraction (R18's stages kept); clock report PASS on sign-off's extraction (clk_core 3.381 ns, 0.509 ns); sign-off FAIL on one item, tt clock-pin slew 150.61 ps at one gate copy's seven registers
+     - +0.369
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 885,334
+     - r19-release.rst
+   * - R20
+     - 2dc0307
+     - ECO adds the clock pin slew step (two lead buffers upsized, one gate copy split); SIGNOFF PASS, every own check passes (clk_core 3.381 ns latest, 0.498 ns skew; scan_clk 3.426 and 0.498 ns); release 1.2
+     - +0.369
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 885,344
+     - r20-release.rst

@@ -8,115 +8,88 @@ decodes the rate-1/2, K = 7 code with a 64-state soft Viterbi decoder, checks th
 hands decoded bytes to the MAC on the east edge, with an AHB-Lite register slave. It is
 hardened flat in sky130hd as one level, `atyrau_demod`, with eight SRAM macros, at 80 MHz.
 
-![Routed design, run R14](runs/r14-route-small.png)
+![Routed design, run R20](runs/r20-route-small.png)
 
-Sign-off gives **SIGNOFF PASS** on run R14 (runs/r14-clean-signoff.rst): one `make signoff
-NUM_CORES=14 SIGNOFF_ARGS="--record -j 12"` on a clean clone of commit 9cede7a with an empty
-build folder. All checks pass in both modes at ss, tt and ff (29, and record has nothing to
-judge in the run that writes it), antenna among them. Run R13 (runs/r13-eco-signoff.rst),
-the same commit's ECO and sign-off on R12's stages, passed as well (30 checks). Release 1.1
-(doc/release-1.1.rst) is that tree. The project's own clock report still misses clock
-insertion and skew after three different attempts; both stand in `signoff/pending` with
-their figures and causes, and `make signoff` exits 1 on them. The RTL is frozen at commit
+Release 1.2 (doc/release-1.2.rst) is signed off by run R20 (runs/r20-release.rst):
+**SIGNOFF PASS**, all checks passing in both modes at ss, tt and ff, and every project
+check passing, the clock report among them, so `make signoff` exits 0. Clock insertion and
+skew now meet their targets in every tree and both modes. R20 is `make signoff NUM_CORES=14
+SIGNOFF_ARGS="--record -j 12"` of commit 2dc0307 in a clean clone whose stages up to
+finishing were built from an empty build folder by run R18 and kept by their content
+stamps (see Status); it is not one run from an empty folder. The RTL is frozen at commit
 9f33971 (LANES = 16) with the fixes of review findings F2 and F3: later RTL changes need a
 reason from a report, a review or a failing test. The table gives every target against
-R14's figure.
+R20's figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.165 ns worst setup at ss in func; shift +16.16 ns | `signoff run` slack, run R14 |
-| Hold at ss, tt and ff, both modes | no violation | +0.042 ns worst at ff, +0.118 ns at tt, +0.301 ns at ss, the same in shift | `signoff run` slack, run R14 |
-| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 221 hold buffers, 2,212 um2, 0.25% of 881,344 um2 of standard cells (fill, taps and decap left out); tt hold +0.118 ns | scripts/hold_report.tcl on sign-off's extraction, run R14 |
-| Clock-pin slew | 150 ps at tt | passes: 140 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R14 |
-| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.095 ns at an SRAM address pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R14 |
-| Antenna | no violation | passes: 0 nets break an antenna rule (R12: cb1_rd_en at a met4 ratio of 6,695.35 against 4,869.08) | `signoff run` antenna, run R14 |
-| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 5,423 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R14 |
-| Clock insertion (release 1.1) | 3.5 ns at most per tree | clk_core 3.98 ns latest register at ss (mean 3.39 ns), clk_smp 3.49 ns, hclk 3.55 ns: missed | scripts/clock_report.tcl on sign-off's extraction (mode func), run R14 |
-| Clock skew (release 1.1) | 0.6 ns within each domain | clk_core 0.90 ns at ss and 0.49 ns at tt (latest less earliest register), clk_smp 0.11 ns, hclk 0.68 ns at ss: missed | scripts/clock_report.tcl on sign-off's extraction, run R14 |
-| Tree means | the three functional trees within 0.4 ns | 0.072 ns at ss, 0.079 ns at tt, 0.076 ns at ff | scripts/clock_report.tcl on sign-off's extraction, run R14 |
-| Static IR drop | 2% per rail | 0.32% (5.70 mV) on VDD and 0.31% (5.66 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R14 |
-| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R14 |
-| SRAM address and mask pin slew | 0.1 ns | 0.095 ns worst (u_sv0.u_sram/addr1[8]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R14 |
-| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.52 by 2140.64 um (1.399 to 1), die 3015.76 by 2162.40 um; 45.9% at the floorplan, 47.6% after the ECO | scripts/utilization.py, run R14 |
-| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R14 |
-| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,936 at LANES = 16, the smallest allowed (84,928 by sign-off's size check) | run R14 synthesis |
-| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R14 |
+| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.369 ns worst setup at ss in func; shift +15.88 ns | `signoff run` slack, run R20 |
+| Hold at ss, tt and ff, both modes | no violation | +0.047 ns worst at ff, +0.140 ns at tt, +0.374 ns at ss, the same in shift | `signoff run` slack, run R20 |
+| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 94 hold buffers, 941 um2, 0.11% of 885,344 um2 of standard cells (fill, taps and decap left out); tt hold +0.140 ns | scripts/hold_report.tcl on sign-off's extraction, run R20 |
+| Clock-pin slew | 150 ps at tt | passes: 139.1 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R20 |
+| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.095 ns at an SRAM mask pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R20 |
+| Antenna | no violation | passes: 0 nets break an antenna rule | `signoff run` antenna, run R20 |
+| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 4,112 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R20 |
+| Clock insertion | 3.5 ns at most per tree | clk_core 3.381 ns latest register at ss (mean 3.210 ns), hclk 3.120 ns, clk_smp 3.090 ns; scan_clk in mode shift 3.426 ns | scripts/clock_report.tcl on sign-off's extraction, run R20 (release 1.1: clk_core 3.98 ns) |
+| Clock skew | 0.6 ns within each domain | clk_core 0.498 ns at ss (0.235 at tt, 0.152 at ff), hclk 0.219 ns, clk_smp 0.050 ns; scan_clk in mode shift 0.498 ns | scripts/clock_report.tcl on sign-off's extraction, run R20 (release 1.1: clk_core 0.90 ns) |
+| Tree means | the three functional trees within 0.4 ns | 0.190 ns at ss, 0.183 ns at tt, 0.148 ns at ff | scripts/clock_report.tcl on sign-off's extraction, run R20 |
+| Static IR drop | 2% per rail | 0.34% (6.15 mV) on VDD and 0.33% (5.99 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R20 |
+| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R20 |
+| SRAM address and mask pin slew | 0.1 ns | 0.095 ns worst (u_cb0.u_sram/wmask0[2]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R20 |
+| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.06 by 2140.64 um (1.399 to 1), die 3015.30 by 2162.40 um; 45.9% at the floorplan, 47.7% after the ECO | scripts/utilization.py, run R20 |
+| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R20 |
+| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,928 after synthesis at LANES = 16, the smallest allowed; 81,625 logic cells by sign-off's size check | run R20 synthesis (R18's) |
+| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R20 |
 | Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame; 49 after a late header | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R14 |
-| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R14 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R20 |
+| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R20 |
 Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
 read paths, the SRAM clock advance, IR drop and power) are estimates.
 
 ## Status
 
-Main has moved past release 1.1, and nothing after commit 9cede7a is signed off yet. Since
-then the floorplan keeps every cell out of the routing row along each SRAM north and south
-face (cut rows under a hard blockage, in place of the move before global routing), the
-clock report measures scan_clk in mode shift as well, and the clock tree has a fourth
-structure. Run R15 (runs/r15-clock-diagnosis.rst) took the released tree apart at the clock
-stage. Run R16 (runs/r16-clock-structure.rst) built the fourth structure, and run R17
-(runs/r17-clock-balance.rst) changed its tap balance, root chains and far west spine driver
-(commit c38f1fc). At ss on placement parasitics clk_core went from 4.23 ns latest register
-and 0.87 ns skew (R15) to 3.62 and 0.39 ns, hclk from 3.72 and 0.44 ns to 3.48 and 0.24 ns,
-clk_smp to 3.44 and 0.05 ns, and scan_clk in mode shift from 7.98 and 1.39 ns to 3.68 and
-0.39 ns, with the three trees' means within 0.11 ns at ss, tt and ff. Every tree clears the
-bar that the specification sets for going on to routing.
+Release 1.2 is the current release. Against release 1.1 (commit 9cede7a, run R14) its
+floorplan keeps every cell out of the routing row along each SRAM north and south face
+(cut rows under a hard blockage, in place of the move before global routing), the clock
+report measures scan_clk in mode shift as well, and the clock tree has a fourth structure.
+Run R15 (runs/r15-clock-diagnosis.rst) took the released tree apart at the clock stage.
+Run R16 (runs/r16-clock-structure.rst) built the fourth structure, and run R17
+(runs/r17-clock-balance.rst) changed its tap balance, root chains and far west spine driver.
+At ss on placement parasitics clk_core went from 4.23 ns latest register and 0.87 ns skew
+(R15) to 3.62 and 0.39 ns.
 
-Run R18 is the release build of this tree: `make place NUM_CORES=10` on a clean clone of
-92864b1 with an empty build folder, then `make signoff NUM_CORES=14 SIGNOFF_ARGS="--record
--j 12"` on the same clone brought to 589eb85. Synthesis and placement took inputs whose
-content those later commits did not change, and every stage's stamp says so. Its first
-global route stopped in the antenna repair (ODB-0373: a diode on the scan clock nets, which
-the clock stage had left dont_touch), and 589eb85 clears that flag before global routing.
-Global routing then ended without overflow, with 6,945 diodes and 4 nets left over the
-antenna rule for the detailed router. Detailed routing ended with 0 violations and 3 nets
-over the antenna rule for the ECO's antenna passes. The ECO first matched the root chains'
-means as before and was stopped; with the clock stage's rule (6179a14) it ended after one
-round with hold +0.050 ns, setup +0.47 ns and no slew, capacitance or antenna miss on its
-own extraction. On that extraction the clock report gives hclk 3.13 ns latest and 0.22 ns
-skew and clk_smp 3.09 and 0.05 ns, inside the targets, but clk_core 3.58 ns and 0.70 ns
-and scan_clk 3.62 and 0.70 ns, over them: routing opened clk_core's skew from 0.39 ns at
-the clock stage, which the bar for routing had not allowed for (runs/r18-release.rst).
-Sign-off has not run on R18, so the table below still gives release 1.1's figures. Release 1.1 is built from its commit: `git checkout 9cede7a`, then
-`make signoff NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder.
+Run R18 (runs/r18-release.rst) built that tree in a clean clone with an empty build
+folder: `make place NUM_CORES=10` at 92864b1, then `make signoff NUM_CORES=14
+SIGNOFF_ARGS="--record -j 12"` at c38f1fc and again at 589eb85, which clears dont_touch on
+the scan clock nets before the antenna repair of global routing (ODB-0373 had stopped the
+first). Global routing ended without overflow, detailed routing with 0 violations. On the
+ECO's extraction clk_core read 3.58 ns latest and 0.70 ns skew: the clock stage had set
+the tap balance on placement estimates, and routed, the long trunk and column stages came
+out faster while the short balance chains did not. Run R19 (runs/r19-release.rst) gave the
+ECO a tap balance on its own extraction (commit 2c1d29a), which took clk_core to 3.38 ns
+and 0.51 ns on sign-off's extraction, with every project check passing; sign-off failed one
+item, the clock-pin slew at tt (150.61 ps at the seven registers of one clock gate copy
+against 150 ps). Run R20 (runs/r20-release.rst) added a clock pin slew step to the ECO
+(commit 2dc0307) and gives SIGNOFF PASS. R19 and R20 ran in R18's clone, whose stages up
+to finishing were kept by their content stamps.
 
-Run R14 (runs/r14-clean-signoff.rst) built commit 9cede7a from an empty build folder in one
-`make signoff`. Its stages repeated R12's up to global routing and its timing repair, and
-left them in the antenna repair after it (Known weaknesses). Its ECO ended after one round
-(165 drivers upsized, 39 SRAM input nets split, 13 repeaters, 7 hold buffers, three antenna
-passes with 62 diodes) with setup +0.16 ns, hold +0.042 ns, no slew or capacitance miss and
-no antenna net on its own extraction. Sign-off (5,423 s): **SIGNOFF PASS**; setup +0.165 ns
-at ss, hold +0.042 ns at ff (+0.118 ns at tt, +0.301 ns at ss) in both modes. Own checks:
-scan shift, four-state reset, hold (221 hold buffers, 0.25% of cell area), SRAM pin slew
-(0.095 ns) and utilization pass; the clock report fails on insertion (clk_core 3.98 ns) and
-skew (0.90 ns), as listed. `make handoff` on R14 read every view back (845 s).
+Release 1.1 is built from its commit: `git checkout 9cede7a`, then `make signoff
+NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder; release 1.2 likewise from
+commit 2dc0307. A build from an empty folder routes differently from R18 after the
+antenna repair of global routing (Known weaknesses), so its figures differ by a little
+from R20's.
 
-Run R13 (runs/r13-eco-signoff.rst) ran `make signoff NUM_CORES=14 SIGNOFF_ARGS="-j 12"`
-in a clone of commit 9cede7a whose build folder held a copy of R12's stages. Synthesis to
-finishing found their inputs' hashes unchanged and kept R12's results, which R12 had built
-from an empty folder (runs/r12-release.rst). The ECO ran again on the script of c4a46a7,
-which takes up to five antenna passes a round and starts a further round while a net
-breaks an antenna rule. Its one round repeated R12's up to the third antenna pass (159
-drivers upsized, 42 SRAM input nets split, 14 repeaters, 11 hold buffers), and a fourth
-pass put 11 diodes on cb1_rd_en. On its own extraction the round ended with setup +0.06 ns,
-hold +0.051 ns, no slew or capacitance miss and no antenna net.
-
-Sign-off on R13's ECO database, run by `make signoff` itself (4,954 s to its last check,
-DRC): **SIGNOFF PASS**, 30 checks pass. Setup +0.062 ns at ss and hold +0.051 ns at ff
-(+0.117 ns at tt, +0.302 ns at ss) in both modes; electrical, antenna, clock-pin slew,
-routing, DRC, LVS, parasitics, IR drop, the logic checks (equivalence, RTL match, structure,
-crossings), gate-level simulation, mutants and coverage pass. The own checks of `make
-signoff`: scan shift (8 chains of 2,082 flops), four-state reset, hold (tt +0.117 ns, 225
-hold buffers, 0.26% of cell area), SRAM address and mask pin slew (0.095 ns worst) and
-utilization pass; the clock report fails on insertion (clk_core 3.97 ns latest register at
-ss) and skew (0.90 ns), which stand in `signoff/pending` after three attempts.
-
-The hand-off views (`make handoff`, 707 s) were built from R13's ECO database and read back
-with their consumers (`readback: PASS every view read back`), every read-back line the same
-as R12's; the Liberty models' port slacks lie within 0.09 ns of the netlist at every corner
-and mode. The hold report (`make hold-document RUN=R13`) comes from the same database; the
-integration tables come from R14's (`make integration-tables RUN=R14`).
+Run R20 ran `make eco NUM_CORES=14` and `make signoff NUM_CORES=14 SIGNOFF_ARGS="--record
+-j 12"` at 2dc0307. Its ECO (2,851 s) took out 67 balance stages and added 28 as in R19,
+upsized two SRAM clock lead buffers and split one clock gate copy for clock pin slew, and
+ended after one round with hold +0.047 ns, no slew, capacitance or antenna miss. Sign-off
+(4,112 s to its last check, DRC): **SIGNOFF PASS**, 28 checks pass; setup +0.369 ns at ss,
+hold +0.047 ns at ff (+0.140 ns at tt, +0.374 ns at ss) in both modes, clock-pin slew
+139.1 ps at tt. Own checks: scan shift (8 chains of 2,082 flops), four-state reset, hold
+(94 hold buffers, 0.11% of cell area), the clock report (clk_core 3.381 ns latest and
+0.498 ns skew at ss, scan_clk in mode shift 3.426 and 0.498 ns, means within 0.190 ns),
+SRAM pin slew (0.095 ns) and utilization pass.
 
 Known weaknesses, found by reasoning or by probes and not fixed:
 - A refine period that ends on the first chip of a two-chip slot still costs the first
@@ -164,12 +137,21 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   not on the database alone. Nothing here reproduced the R12 and R14 split; 14 threads,
   stage inputs rebuilt from synthesis and R14's machine load were not tried, so its cause is
   still not found and no setting is pinned for it.
-- The clock tree misses its insertion target at the clock stage (run R16): the westmost
-  column serves the thin west end of the band with 1.6 mm of net behind the far west spine
-  driver, and the root chains match hclk's and clk_smp's means to clk_core's exactly where
-  0.4 ns is allowed, which puts hclk's latest register at 3.81 ns. scan_clk in mode shift
-  spreads over all three trees, and nothing balances their earliest and latest flops beyond
-  their means.
+- The clock tree is balanced twice: at the clock stage on placement estimates, and again
+  in the ECO on its extraction of the routed database (run R19). The ECO counts 0.19 ns a
+  clkbuf_2 stage. Stages taken out moved their taps by -0.19 ns on average, but a first
+  stage put in front of a tap that had none moved it by only +0.14 ns (+0.075 to +0.20 ns),
+  since the tap then sees a sharp edge in place of the column net's slow one, so the early
+  taps land up to 0.12 ns short of their aim. The clock-stage estimate does not follow the
+  routed clock layers, so the bar for routing in the specification still rests on the
+  change that routing made to other trees.
+- The ECO's clock pin slew step judges tt's 150 ps limit at ss, through the ss to tt ratio
+  of 1.65 to 1.70 read on R19's sign-off extraction, since the ECO times ss and ff only.
+  A driver whose ratio is larger would pass the ECO and fail sign-off.
+- The ECO's clock figures take each pin at its active edge, so a lockup latch counts with
+  its falling edge, where the clock report takes the rising edge at every pin: the ECO's
+  expected latest clk_core pin in R19 was a lockup latch at 3.48 ns, whose rising edge the
+  clock report reads at or below 3.38 ns.
 - Icarus 13 refuses the unpacked array parameters in corr_bank.sv and corr_cordic.sv and
   stops on the struct arrays of frame_ctrl.sv, so scripts/xprop_sim.py simulates the RTL as
   Yosys elaborates it, in Icarus.
