@@ -97,9 +97,10 @@ Hand-off views
 ``make handoff`` builds the views from R20's ECO database in ``build/handoff`` and reads each
 back with its consumer (GDS in KLayout, abstract LEF in OpenROAD, netlist with SPEF and
 standalone SDC in OpenSTA at three corners and both modes, and the Liberty models in a
-wrapper with the port constraints). On R19's database, which differs from R20's by the
-clock pin slew step, it read every view back (570 s), with the models within 0.08 ns of the
-netlist; R20's read-back is in runs/r20-release.rst.
+wrapper with the port constraints). On R20's database it read every view back (``readback:
+PASS every view read back``, 513 s): the netlist repeats sign-off's slack at every corner
+and mode, and the models' worst port slacks lie within 0.08 ns of the netlist timed without
+derates.
 
 The slow and fast figures of paths into or out of an SRAM rest on the macros' typical-only
 model and are estimates; so are the IR drop and power figures, which take the SRAMs at the

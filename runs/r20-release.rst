@@ -82,3 +82,23 @@ and the four-state reset check (XPROP) passed. ``make signoff`` exited 0.
 
 The split of the gate copy moved the earliest clk_core register from 2.872 to 2.883 ns
 (R19), which took the skew from 0.509 to 0.498 ns.
+
+Hand-off
+--------
+
+``make handoff`` built the views from R20's ECO database and read each back (513 s)::
+
+   readback: PASS every view read back
+
+The netlist with SPEF and standalone SDC repeats sign-off's slack at every corner and mode
+(func: setup +0.369 ns at ss, hold +0.047 ns at ff), and the Liberty models' worst port
+slacks lie within 0.08 ns of the netlist timed without derates. ``make hold-document
+RUN=R20`` wrote doc/generated/hold_report.rst and ``make integration-tables RUN=R20`` the
+other generated tables.
+
+Layout
+------
+
+.. image:: r20-route-small.png
+
+``make picture`` on 7_eco.odb (full size: r20-route.png).
