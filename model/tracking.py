@@ -2,11 +2,11 @@ import numpy as np
 
 CHANNELS = 8
 SLOT_CYCLES = 10
-HISTORY = 5
+HISTORY = 6
 
 # LOOP GAINS (shifts)
-TIMING_PROPORTIONAL = 3        # r -= E << 3, r in 2^-16 sample
-TIMING_INTEGRAL = 6            # T -= E << 6, T in 2^-24 sample
+TIMING_PROPORTIONAL = 2        # r -= E << 2, r in 2^-16 sample
+TIMING_INTEGRAL = 5            # T -= E << 5, T in 2^-24 sample
 CARRIER_PROPORTIONAL = 4       # phase += EC << 4, phase in 2^-18 turn
 CARRIER_INTEGRAL = 0           # frequency += EC << 0, 2^-18 turn per chip
 
@@ -77,6 +77,7 @@ class ChannelState:
         self.previous_product = 0  # Re d of the last chip
         self.step_last = 0         # 1 when Im d of the last chip was negative
         self.step_before = 0
+        self.previous_gardner = 0  # Gardner product of the last chip over its own chip interval
 
 
 class Tracking:
@@ -130,12 +131,15 @@ class Tracking:
         for k in range(count):
             position = positions[k]
             mu = (position >> 10) & 63
-            if position >> 16 == -1:
-                taps = [history[3], history[2], history[1], history[0]]
-            else:
-                taps = [history[4], history[3], history[2], history[1]]
+            newest = 0 if position >> 16 == -1 else 1
+            taps = [history[newest + 3], history[newest + 2], history[newest + 1], history[newest]]
             re = farrow([t[0] for t in taps], mu)
             im = farrow([t[1] for t in taps], mu)
+
+            # Midpoint between this chip and the last one, one sample earlier at the same mu
+            taps = [history[newest + 4], history[newest + 3], history[newest + 2], history[newest + 1]]
+            mid_re = farrow([t[0] for t in taps], mu) >> 4
+            mid_im = farrow([t[1] for t in taps], mu) >> 4
 
             # Carrier
             index = (s.index + k) & 63
@@ -151,9 +155,13 @@ class Tracking:
             product_re = short_re * s.previous_re + short_im * s.previous_im
             product_im = short_im * s.previous_re - short_re * s.previous_im
             step = 1 if product_im < 0 else 0
+            gardner = (mid_re * short_re + mid_im * short_im) - (mid_re * s.previous_re + mid_im * s.previous_im)
             if step != s.step_before:
                 timing_error += -s.previous_product if s.step_last != s.step_before else s.previous_product
+            elif step != s.step_last:
+                timing_error += s.previous_gardner
             s.step_before = s.step_last
+            s.previous_gardner = gardner
             s.step_last = step
             s.previous_product = product_re
             s.previous_re = short_re

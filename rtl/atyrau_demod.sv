@@ -73,8 +73,8 @@ module atyrau_demod #(
   logic [7:0] sample_i;
   logic [7:0] sample_q;
   logic smp_in_reset;
-  logic [4:0][7:0] history_i;
-  logic [4:0][7:0] history_q;
+  logic [5:0][7:0] history_i;
+  logic [5:0][7:0] history_q;
   logic [1:0] history_count;
   logic history_read_enable;
   logic [2:0] history_read_channel;

@@ -8,8 +8,8 @@ module tracking (
   // SAMPLE HISTORY
   output logic               read_enable,
   output logic [2:0]         read_channel,
-  input  logic [4:0][7:0]    read_i,
-  input  logic [4:0][7:0]    read_q,
+  input  logic [5:0][7:0]    read_i,
+  input  logic [5:0][7:0]    read_q,
   input  logic [1:0]         read_count,
 
   // LOCK COMMANDS
@@ -45,6 +45,7 @@ module tracking (
   logic signed [7:0]       state_previous_re [8];
   logic signed [7:0]       state_previous_im [8];
   logic signed [15:0]      state_product [8];
+  logic signed [16:0]      state_gardner [8];
   logic [7:0]              state_step_last;
   logic [7:0]              state_step_before;
 
@@ -102,10 +103,11 @@ module tracking (
   logic signed [7:0]       work_previous_re;
   logic signed [7:0]       work_previous_im;
   logic signed [15:0]      work_product;
+  logic signed [16:0]      work_gardner;
   logic                    work_step_last;
   logic                    work_step_before;
-  logic [4:0][7:0]         work_i;
-  logic [4:0][7:0]         work_q;
+  logic [5:0][7:0]         work_i;
+  logic [5:0][7:0]         work_q;
   logic [1:0]              work_count;
   logic                    work_lock;
   logic                    work_unlock;
@@ -125,6 +127,7 @@ module tracking (
       work_previous_re <= state_previous_re[slot_channel];
       work_previous_im <= state_previous_im[slot_channel];
       work_product <= state_product[slot_channel];
+      work_gardner <= state_gardner[slot_channel];
       work_step_last <= state_step_last[slot_channel];
       work_step_before <= state_step_before[slot_channel];
       work_i <= read_i;
@@ -219,18 +222,25 @@ module tracking (
   // later stage one cycle apart. A second chip exists only when the first sits within
   // 2^-8 sample of the oldest basepoint, because the chip period is clamped to 2 +- 2^-8
   // samples. The second then lies less than 2^-8 sample before the newest basepoint, so it
-  // always takes the newest four samples at mu = 63/64.
+  // always takes the newest four samples at mu = 63/64. The midpoint before each chip is
+  // taken one sample earlier at the same mu, half a chip period within 2^-9 sample.
   logic                    tap_select;
   logic [5:0]              tap_mu;
   logic [3:0][7:0]         taps_i;
   logic [3:0][7:0]         taps_q;
+  logic [3:0][7:0]         mid_taps_i;
+  logic [3:0][7:0]         mid_taps_q;
   logic signed [11:0]      value_re;
   logic signed [11:0]      value_im;
+  logic signed [11:0]      mid_value_re;
+  logic signed [11:0]      mid_value_im;
 
   assign tap_select = at_cycle[2] || (work_position[16] ^ work_count[0]);
   assign tap_mu = at_cycle[2] ? 6'd63 : work_position[15:10];
   assign taps_i = tap_select ? work_i[3:0] : work_i[4:1];
   assign taps_q = tap_select ? work_q[3:0] : work_q[4:1];
+  assign mid_taps_i = tap_select ? work_i[4:1] : work_i[5:2];
+  assign mid_taps_q = tap_select ? work_q[4:1] : work_q[5:2];
 
   tracking_farrow u_farrow_re (
     .clk    (clk),
@@ -250,6 +260,26 @@ module tracking (
     .latest (taps_q[0]),
     .mu     (tap_mu),
     .value  (value_im)
+  );
+
+  tracking_farrow u_farrow_mid_re (
+    .clk    (clk),
+    .early  (mid_taps_i[3]),
+    .base   (mid_taps_i[2]),
+    .late   (mid_taps_i[1]),
+    .latest (mid_taps_i[0]),
+    .mu     (tap_mu),
+    .value  (mid_value_re)
+  );
+
+  tracking_farrow u_farrow_mid_im (
+    .clk    (clk),
+    .early  (mid_taps_q[3]),
+    .base   (mid_taps_q[2]),
+    .late   (mid_taps_q[1]),
+    .latest (mid_taps_q[0]),
+    .mu     (tap_mu),
+    .value  (mid_value_im)
   );
 
   // SINE TABLE, SLOT CYCLES 3 AND 4
@@ -290,9 +320,17 @@ module tracking (
   logic signed [15:0]      im_im;
   logic signed [15:0]      im_re;
   logic signed [15:0]      re_im;
+  logic signed [7:0]       mid_re;
+  logic signed [7:0]       mid_im;
+  logic signed [15:0]      mid_chip_re;
+  logic signed [15:0]      mid_chip_im;
+  logic signed [15:0]      mid_reference_re;
+  logic signed [15:0]      mid_reference_im;
 
   assign short_re = 8'(value_re >>> 4);
   assign short_im = 8'(value_im >>> 4);
+  assign mid_re = 8'(mid_value_re >>> 4);
+  assign mid_im = 8'(mid_value_im >>> 4);
   assign reference_re = at_cycle[4] ? work_previous_re : short_re_delay;
   assign reference_im = at_cycle[4] ? work_previous_im : short_im_delay;
 
@@ -311,6 +349,10 @@ module tracking (
     im_im <= short_im * reference_im;
     im_re <= short_im * reference_re;
     re_im <= short_re * reference_im;
+    mid_chip_re <= mid_re * short_re;
+    mid_chip_im <= mid_im * short_im;
+    mid_reference_re <= mid_re * reference_re;
+    mid_reference_im <= mid_im * reference_im;
     short_re_delay <= short_re;
     short_im_delay <= short_im;
     short_re_delay2 <= short_re_delay;
@@ -325,6 +367,8 @@ module tracking (
   logic signed [12:0]      rotated_im;
   logic signed [15:0]      product;
   logic signed [15:0]      product_delay;
+  logic signed [16:0]      gardner;
+  logic signed [16:0]      gardner_delay;
   logic                    step;
   logic                    step_delay;
 
@@ -338,6 +382,8 @@ module tracking (
     product <= re_re + im_im;
     step <= step_im[15];
     product_delay <= product;
+    gardner <= (17'(mid_chip_re) + 17'(mid_chip_im)) - (17'(mid_reference_re) + 17'(mid_reference_im));
+    gardner_delay <= gardner;
     step_delay <= step;
   end
 
@@ -351,7 +397,9 @@ module tracking (
   logic                    before_step;
   logic                    last_step;
   logic signed [15:0]      last_product;
+  logic signed [16:0]      last_gardner;
   logic                    timing_zero;
+  logic                    timing_bend;
   logic                    timing_negate;
   logic signed [16:0]      timing_operand;
   logic signed [16:0]      timing_error_first;
@@ -366,13 +414,17 @@ module tracking (
   assign carrier_operand = parity ? chip_re : chip_im;
   assign carrier_negate = parity ? !chip_im[11] : chip_re[11];
 
-  // The timing error belongs to the chip before this one, whose phase steps are now both known
+  // The timing error belongs to the chip before this one, whose phase steps are now both known.
+  // Where the steps either side of it are equal the differential product says nothing, and the
+  // Gardner product over the chip's own interval, bent at both ends, takes its place.
   assign before_step = at_cycle[6] ? work_step_before : work_step_last;
   assign last_step = at_cycle[6] ? work_step_last : step_delay;
   assign last_product = at_cycle[6] ? work_product : product_delay;
+  assign last_gardner = at_cycle[6] ? work_gardner : gardner_delay;
   assign timing_zero = step == before_step;
-  assign timing_negate = last_step != before_step;
-  assign timing_operand = timing_zero ? 17'sd0 : 17'(last_product);
+  assign timing_bend = timing_zero && step != last_step;
+  assign timing_negate = !timing_zero && last_step != before_step;
+  assign timing_operand = !timing_zero ? 17'(last_product) : timing_bend ? last_gardner : 17'sd0;
 
   always_ff @(posedge clk) begin
     timing_error_first <= timing_negate ? -timing_operand : timing_operand;
@@ -446,6 +498,7 @@ module tracking (
   logic                    next_step_last;
   logic                    next_step_before;
   logic signed [15:0]      next_product;
+  logic signed [16:0]      next_gardner;
   logic signed [7:0]       next_previous_re;
   logic signed [7:0]       next_previous_im;
 
@@ -468,12 +521,14 @@ module tracking (
       next_step_last <= work_step_last;
       next_step_before <= work_step_before;
       next_product <= work_product;
+      next_gardner <= work_gardner;
       next_previous_re <= work_previous_re;
       next_previous_im <= work_previous_im;
     end else if ((at_cycle[6] && use_first) || (at_cycle[7] && use_second)) begin
       next_step_last <= step;
       next_step_before <= last_step;
       next_product <= product;
+      next_gardner <= gardner;
       next_previous_re <= short_re_delay2;
       next_previous_im <= short_im_delay2;
     end
@@ -497,8 +552,8 @@ module tracking (
 
   always_ff @(posedge clk) begin
     if (at_cycle[8]) begin
-      position_sum <= signed'({3'd0, remaining}) - (21'(error_sum) <<< 3);
-      period_sum <= 23'(work_period) - (23'(error_sum) <<< 6);
+      position_sum <= signed'({3'd0, remaining}) - (21'(error_sum) <<< 2);
+      period_sum <= 23'(work_period) - (23'(error_sum) <<< 5);
       phase_next <= phase_out + (18'(carrier_sum) <<< 4);
       frequency_sum <= 15'(frequency) + 15'(carrier_sum);
       index_next <= index + {4'd0, chip_count};
@@ -528,6 +583,7 @@ module tracking (
         state_previous_re[c] <= 8'sd0;
         state_previous_im[c] <= 8'sd0;
         state_product[c] <= 16'sd0;
+        state_gardner[c] <= 17'sd0;
         state_step_last[c] <= 1'b0;
         state_step_before[c] <= 1'b0;
       end else if (state_write && work_channel == 3'(c)) begin
@@ -540,6 +596,7 @@ module tracking (
         state_previous_re[c] <= next_previous_re;
         state_previous_im[c] <= next_previous_im;
         state_product[c] <= next_product;
+        state_gardner[c] <= next_gardner;
         state_step_last[c] <= next_step_last;
         state_step_before[c] <= next_step_before;
       end
