@@ -178,7 +178,7 @@ Sample capture and store
 sample_capture registers the sample bus on clk_smp (channel tag, I and Q) and flips a
 toggle for every sample it accepts. sample_store, on clk_core, compares the toggle with its
 own copy one core cycle after the clk_smp edge and writes the sample into its channel's
-history. The history keeps the newest five samples of each channel in flops, with a count
+history. The history keeps the newest six samples of each channel in flops, with a count
 of the samples that arrived since the channel's last slot (0, 1 or 2).
 
 Tracking
@@ -201,13 +201,22 @@ pipeline stage holds at most one multiplier with its final adder, or one adder c
   around the basepoint, evaluated in Horner form with a 6-bit fraction mu.
 - Rotator. It multiplies the interpolant by exp(-j phi), with cosine and sine from a
   quarter-wave table addressed by the top 8 bits of the phase, full scale 255.
-- Timing error detector. The complex Gardner form averages to zero at every timing offset
-  for half-sine O-QPSK, whose envelope is constant, so it cannot steer the loop. We use the
-  differential product d_k = x_k conj(x_(k-1)), which does not depend on the carrier. The
-  sign of Im d_k is the chip-to-chip phase step s_k, and the detector, one chip late, is
-  e_(k-1) = Re d_(k-1) s_(k-1) (s_(k-2) - s_k) / 2. Its S-curve is linear through zero, with
-  a slope of about 0.77 times the squared chip magnitude per chip, and it has no self-noise
-  at the right timing. The products use the interpolants cut to 8 bits (units of 2 LSB).
+- Timing error detector. Half-sine O-QPSK has a constant envelope and a phase that moves
+  by a quarter turn each chip, so the timing shows only where the phase step changes sign.
+  The differential product d_k = x_k conj(x_(k-1)) does not depend on the carrier, and the
+  sign of Im d_k is the chip-to-chip phase step s_k. The detector is one chip late. Where
+  s_(k-2) differs from s_k it is e_(k-1) = Re d_(k-1) s_(k-1) (s_(k-2) - s_k) / 2. Where
+  s_(k-2) = s_k and s_(k-1) differs from both, the phase bends at both ends of chip k-1's
+  interval, and e_(k-1) is the Gardner product g_(k-1) = Re(conj(m_(k-1)) (x_(k-1) -
+  x_(k-2))), with m_(k-1) the interpolant at the midpoint before chip k-1. Where all three
+  steps are equal the phase is a straight line, which holds no timing, and e_(k-1) = 0.
+  Runs of equal chips on both rails give alternating steps, so every chip of such a run
+  takes the Gardner form. Both forms are zero at the right timing whatever the data and
+  the carrier. The S-curve is linear through zero, with a slope of about 1.30 times the
+  squared chip magnitude per chip on random chips and 2.04 in a run of equal chips. The
+  products use the interpolants cut to 8 bits (units of 2 LSB).
+- Midpoint. It is taken one sample before the chip's peak at the same mu, which is half
+  the chip period within 2^-9 sample, from the next older four samples.
 - Carrier phase detector. It uses the chip parity from the re-based chip index. For an even
   chip the error is sign(re) im, for an odd chip -sign(im) re, both on the saturated chip
   values.
@@ -223,8 +232,8 @@ pipeline stage holds at most one multiplier with its final adder, or one adder c
      - Integral
      - Limit
    * - timing, with E the sum of the slot's timing errors
-     - r -= E x 2^-13 sample
-     - T -= E x 2^-18 sample per chip
+     - r -= E x 2^-14 sample
+     - T -= E x 2^-19 sample per chip
      - r in [0, 4), T - 2 within +-2^-8 sample
    * - carrier, with E the sum of the slot's carrier errors
      - phase += E x 2^-14 turn
@@ -248,6 +257,9 @@ pipeline stage holds at most one multiplier with its final adder, or one adder c
      - LSB / 8
    * - differential products
      - 8 x 8, sums 16, signed
+     - (2 LSB)^2
+   * - Gardner product
+     - 8 x 8, sum of four 17, signed
      - (2 LSB)^2
    * - timing position r
      - 18, unsigned
@@ -287,7 +299,8 @@ In the model, with the angle taken from the last 8 chips before the command, an 
 error of up to 60 degrees still locks correctly and 70 degrees does not.
 
 The model measured, at 20 dB SNR over 32 channels with delays in steps of 1/16 chip,
-+-80 ppm and carrier offsets up to +-23 kHz:
++-80 ppm and carrier offsets up to +-23 kHz, and over 16 more channels whose preamble is
+followed by 3,000 equal chips (``tests/unit/tracking/loop_check.py``):
 
 .. list-table::
    :header-rows: 1
@@ -295,13 +308,17 @@ The model measured, at 20 dB SNR over 32 channels with delays in steps of 1/16 c
    * - Figure
      - Result
    * - timing error from chip 64 on, rms
-     - 0.025 chip
+     - 0.020 chip
    * - timing error from chip 64 on, largest
-     - 0.090 chip
+     - 0.071 chip
    * - carrier phase error from the 32nd locked chip on, rms
-     - 8.6 degrees
+     - 8.4 degrees
    * - on-rail chip errors after lock (8,799 chips)
      - 0
+   * - timing error from chip 64 of a run of equal chips on, rms
+     - 0.026 chip
+   * - timing error from chip 64 of a run of equal chips on, largest
+     - 0.081 chip
 
 Search
 ~~~~~~
@@ -1341,18 +1358,16 @@ whole sites and the height to whole rows.
      - 2923.30 x 2097.12 um
 
 These figures are estimates at the planned cell area, and so are the band
-heights and gaps below. The core is now sized by ``flow/hooks/core_size.tcl`` from the
-synthesised netlist, with every flop counted as the scan flop that replaces it right after
-the floorplan, so the starting utilisation is that of the netlist that is placed. At
-16 lanes this gives a core of about 2973 by 2124 um at 46% after the taps, about 70 um wider
-and 50 um taller than the estimate, which widens each gap to about 121 um and the central
-band to about 1,065 um.
+heights and gaps below. Sized in the same way from the synthesised netlist, with every flop
+counted as the scan flop that replaces it right after the floorplan, 16 lanes gave a core of
+about 2973 by 2124 um at 46% after the taps, about 70 um wider and 50 um taller than the
+estimate, which widens each gap to about 121 um and the central band to about 1,065 um.
 
-The outline is fixed from the netlist of the frozen RTL (85,601 cells, 668,436 um2 of
-standard cells and 2,101,217 um2 of macros at synthesis, run R07): a core of 2995.52 by
-2140.64 um (1.399 to 1) and a die of 3015.76 by 2162.40 um. The core is sized for 46% with
-the scan flops and taps counted, and the floorplan check reads 46.2% after global
-placement.
+The outline is fixed at that of release 1.2: a core of 2995.06 by 2140.64 um (1.399 to 1)
+and a die of 3015.30 by 2162.40 um, set in ``flow/config.mk``. It was sized for 46%, with
+the scan flops and taps counted, from the netlist of the frozen RTL. ``flow/hooks/core_size.tcl``
+hands it to ORFS and reports the starting utilisation that the netlist reaches on it, so a
+change of the RTL moves the utilisation and not the outline.
 
 On the core sized from the estimate, the scan replacement and the placer's port and repair
 buffers had added 17 to 18% to the synthesised area and taken utilisation to 48.2%. An

@@ -43,10 +43,12 @@ export ADDER_MAP_FILE     =
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # FLOORPLAN
-# The core is sized by flow/hooks/core_size.tcl, which counts cells, taps and
-# macros against CORE_UTILIZATION and then hands ORFS a fixed CORE_AREA.
+# The outline is fixed. flow/hooks/core_size.tcl hands ORFS the core below with
+# its margins and reports the starting utilisation, whose target is CORE_UTILIZATION.
 export CORE_UTILIZATION = 46
 export CORE_ASPECT_RATIO = 0.714
+export CORE_WIDTH        = 2995.06
+export CORE_HEIGHT       = 2140.64
 export CORE_MARGIN       = 10
 export TAP_AREA_SHARE    = 0.017
 

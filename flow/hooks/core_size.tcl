@@ -20,10 +20,14 @@ foreach inst [$block getInsts] {
   }
 }
 # CORE SIZE
-# Taps are inserted later, in proportion to the area left beside the macros.
-set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# The outline is that of release 1.2, fixed in flow/config.mk. The count gives the starting
+# utilisation that the fixed core reaches, with taps taken as their share of the area
+# beside the macros.
 set tap_share $::env(TAP_AREA_SHARE)
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($target - $tap_share)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set core_area [expr {$core_width * $core_height}]
+set utilisation [expr {100.0 * ($cell_area + $macro_area + $tap_share * ($core_area - $macro_area)) / $core_area}]
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -34,10 +38,6 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
-
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 
@@ -47,5 +47,5 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" \
   [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Core sizing: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "Core sizing: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, %.1f%% with taps" \
+  $cell_area $macro_area $core_width $core_height $utilisation]
