@@ -23,6 +23,7 @@ step() {
 # FUNCTION
 step model python3 tests/unit/model/test_phy.py
 step unit-tracking tests/unit/tracking/run.sh
+step tracking-loops python3 tests/unit/tracking/loop_check.py
 step unit-acquisition env LANES_LIST="16 32 48" tests/unit/acq/run.sh
 step unit-decode python3 tests/unit/decode/run.py
 step unit-bus tests/unit/bus/run.sh

@@ -13,6 +13,7 @@ TIMING_SETTLED = 64          # chips after the first sample
 TIMING_LIMIT = 0.15          # chip, largest error once settled
 CARRIER_SETTLED = 32         # chips after lock
 CARRIER_LIMIT = 12.0         # degrees rms once settled
+RUN_CHIPS = 3000             # equal chips after the preamble in the run trials
 
 
 class TimedTracking(tracking.Tracking):
@@ -38,10 +39,17 @@ class TimedTracking(tracking.Tracking):
         return chips
 
 
+def chips_of(sender):
+    preamble = np.tile(P32, CHIPS // 32 + 1)[:CHIPS]
+    if "run" not in sender:
+        return preamble
+    return np.concatenate([preamble, np.full(RUN_CHIPS, sender["run"])])
+
+
 def writes_of(senders, seed):
     streams = []
     for c, sender in enumerate(senders):
-        chips = np.tile(P32, CHIPS // 32 + 1)[:CHIPS]
+        chips = chips_of(sender)
         x = channel.modulate(chips, chip_rate_ppm=sender["ppm"], cfo_hz=sender["cfo"],
                              phase_rad=sender["phase"], delay_chips=sender["delay"], snr_db=20,
                              seed=seed + c)
@@ -81,6 +89,10 @@ def trial(senders, seed):
         times = np.array(model.times[c]) / 2
         peak = np.round((times - sender["delay"]) * scale - 1)
         timing = times - (sender["delay"] + (peak + 1) / scale)
+        if "run" in sender:
+            run = timing[CHIPS + TIMING_SETTLED:]
+            results.append(dict(run_max=np.abs(run).max(), run_rms=np.sqrt(np.mean(run ** 2))))
+            continue
         locked = [x for x in chips if x[1] == c and x[6]]
         phase = []
         errors = 0
@@ -101,12 +113,13 @@ def trial(senders, seed):
 
 def main():
     """Acquisition and tracking figures of the tracking model at 20 dB SNR.
-    
+
     Each channel sends the preamble with its own chip-rate offset, carrier offset and delay. The
     timing error of every chip is taken against the sender's true pulse peak. A lock command is
     made from the chips before it by the searcher's rule (best code phase and bin over 32 chips,
     angle over the last 8), and after lock the carrier phase error and the on-rail sign of every
-    chip are checked. Exits non-zero when a figure misses its limit.
+    chip are checked. The run trials follow the preamble with equal chips, all 0 or all 1, and
+    take the timing error through them. Exits non-zero when a figure misses its limit.
     """
     rng = np.random.default_rng(5)
     results = []
@@ -119,6 +132,18 @@ def main():
                                 delay=(t * 8 + c) / 32.0 * 2))
         results += trial(senders, seed=100 * t + 1)
 
+    runs = []
+    for t in range(2):
+        senders = []
+        for c in range(8):
+            senders.append(dict(ppm=(80.0, -80.0)[c % 2] if c < 4 else float(rng.uniform(-80, 80)),
+                                cfo=(23e3, -23e3)[(c // 2) % 2] if c < 4 else float(rng.uniform(-23e3, 23e3)),
+                                phase=float(rng.uniform(0, 2 * np.pi)),
+                                delay=float(rng.uniform(0, 2)), run=(c + t) % 2))
+        runs += trial(senders, seed=100 * t + 7)
+    run_max = max(r["run_max"] for r in runs)
+    run_rms = np.sqrt(np.mean([r["run_rms"] ** 2 for r in runs]))
+
     timing_max = max(r["timing_max"] for r in results)
     timing_rms = np.sqrt(np.mean([r["timing_rms"] ** 2 for r in results]))
     phase_max = max(r["phase_max"] for r in results)
@@ -129,7 +154,9 @@ def main():
     print(f"timing error from chip {TIMING_SETTLED}: rms {timing_rms:.3f} chip, largest {timing_max:.3f} chip")
     print(f"carrier error from locked chip {CARRIER_SETTLED}: rms {phase_rms:.1f} deg, largest {phase_max:.1f} deg")
     print(f"on-rail chip errors after lock: {errors} of {checked}")
-    ok = timing_max < TIMING_LIMIT and phase_rms < CARRIER_LIMIT and errors == 0
+    print(f"{len(runs)} channels, {RUN_CHIPS} equal chips after the preamble, timing error from chip "
+          f"{TIMING_SETTLED} of the run: rms {run_rms:.3f} chip, largest {run_max:.3f} chip")
+    ok = timing_max < TIMING_LIMIT and phase_rms < CARRIER_LIMIT and errors == 0 and run_max < TIMING_LIMIT
     print("LOOP CHECK PASS" if ok else "LOOP CHECK FAIL")
     return 0 if ok else 1
 
