@@ -102,8 +102,9 @@ Sample bus
 
 The front end sends one sample per clk_smp cycle with smp_valid high, with channel tags
 0, 1, ..., 7 in rotation, so every channel receives 2 Msample/s, two samples per chip.
-A sample is taken at the rising edge of clk_smp. Samples are ignored while either the
-sample side or the core is in reset.
+A sample is taken at the rising edge of clk_smp. smp_valid may be low while no channel is
+receiving a frame, for example before the front end starts. Inside a frame every sample
+must arrive. Samples are ignored while either the sample side or the core is in reset.
 
 MAC byte stream
 ---------------
@@ -129,12 +130,12 @@ AHB-Lite slave
 --------------
 
 The slave decodes a 4 KB window (haddr[11:0]). Single 32-bit word accesses (hsize = 2,
-haddr[1:0] = 0) complete with zero wait states and OKAY. Any other size, or a misaligned
-address, gets a two-cycle ERROR: hreadyout low with hresp high in the first cycle, hreadyout
-and hresp high in the second, and the access has no effect. IDLE and BUSY transfers get
-OKAY and do nothing. Unmapped addresses read 0 and ignore writes, with OKAY. While hresetn
-is low the slave accepts no transfer and holds hreadyout high. A transfer in the first cycle
-after hresetn rises is accepted.
+haddr[1:0] = 0) complete with zero wait states and OKAY. NONSEQ and SEQ transfers are
+taken alike. Any other size, or a misaligned address, gets a two-cycle ERROR: hreadyout low
+with hresp high in the first cycle, hreadyout and hresp high in the second, and the access
+has no effect. IDLE and BUSY transfers get OKAY and do nothing. Unmapped addresses read 0
+and ignore writes, with OKAY. While hresetn is low the slave accepts no transfer and holds
+hreadyout high. A transfer in the first cycle after hresetn rises is accepted.
 
 Registers
 ---------
@@ -157,8 +158,8 @@ Registers
      - CTRL
      - RW
      - 0x000000FF
-     - [7:0] channel enable. A channel whose bit is 0 starts no new search. A frame in
-       progress completes.
+     - [7:0] channel enable. A channel whose bit is 0 starts no new search pass. A pass
+       already running, and the refine, SFD wait and frame that follow from it, complete.
    * - 0x008
      - IRQ_STATUS
      - R/W1C
@@ -180,7 +181,9 @@ Registers
      - 0
      - [29:16] carrier frequency (signed), [13:0] link quality
 
-mac_irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. CH_STATUS[c] holds the
+Bits that the table does not list read 0, and writes to them are ignored.
+
+mac_irq follows IRQ_STATUS AND IRQ_ENABLE one hclk cycle later. CH_STATUS[c] holds the
 last frame end of channel c. Its result codes are listed below. The switch depth is the
 number of chips held in the channel's chip ring when the rate mode reached the despreader,
 saturating at 255. The requirements bound it below 256.
@@ -213,8 +216,13 @@ again, and repeats when the two status reads differ.
 
 A reset of the sample side alone (rst_smp_n) ends every frame that is still on the air. A
 frame ends with one status at most, and every field of CH_STATUS and CH_QUALITY then comes
-from that frame. What a frame reports depends on how far it had come when the core saw the
-sample side in reset:
+from that frame. What a frame reports depends on which of its chips had been received when
+rst_smp_n fell. A chip is received with the last sample of its pulse, the newest of the four
+samples that interpolate it. Take E as the first clk_smp edge after rst_smp_n falls. A chip
+whose last sample is taken 73 core cycles (about one chip period) or more before E counts as
+received, and one whose last sample is taken at the second clk_smp edge after E or later
+counts as not received. When the last PHR chip or the last chip of a frame falls in between,
+either of the two rows on its sides may be seen.
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +308,11 @@ outcome may be seen and software must accept both.
        invented. The bus and the MAC port keep working, and frames on the air end as the
        specification's Resets section states
    * - rst_core_n alone
-     - the bus keeps working and the registers keep their values. Frames in flight end
-       with ABORTED, and an open frame at the MAC port is closed by a close transfer, which
-       can go out during the reset. A byte already held at the port stays valid until the
-       MAC takes it
+     - the bus keeps working and the registers keep their values. Every frame in flight is
+       aborted. A channel whose frame is open at the MAC port, or whose first byte waits
+       there, reads ABORTED. Other aborted frames end without a status. An open frame at the
+       MAC port is closed by a close transfer, which can go out during the reset. A byte
+       already held at the port stays valid until the MAC takes it
    * - hresetn alone
      - no transfer is taken while hresetn is low, and a transfer in the first cycle after
        it rises is taken. mac_valid is low during the reset and a held transfer is dropped.

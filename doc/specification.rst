@@ -341,6 +341,8 @@ After lock, lanes 0, 1 and 2 sum the on-rail soft value s (shifted right by 3 an
 to +-255) against P32 (cP) and S32 (cS), and its magnitude (E), over every full aligned
 period. The SFD is found when cS > cP and 4 cS > 3 E, and the frame starts at the next chip.
 A channel that finds no SFD within 24 periods of the lock is unlocked and searches again.
+It is also unlocked at the end of the first period that gives no SFD and in which 2 cP is
+not above E.
 
 cS is 32 times the mean on-rail amplitude on the scale of the despread values. The channel
 keeps its reciprocal r = min(4095, floor(14 x 2^16 / cS)), worked out by a shared 12-step
@@ -527,7 +529,8 @@ quality word (carrier frequency, link quality) and flips the channel's toggle to
 next core edge. A channel's toggle moves at most every other core cycle, so every flip is
 seen by an hclk edge. Two status events of one channel within two core cycles merge into the
 newer word. CH_STATUS and IRQ_STATUS are loaded on the first hclk edge at least two core
-cycles after the frame end.
+cycles after the frame end. For a frame decoded to its end this is at most 526 chip periods
+after the last sample of its last chip at the sample bus (see `Decoder load`_).
 
 MAC interface
 ~~~~~~~~~~~~~
@@ -551,9 +554,7 @@ CH_QUALITY. hrdata is registered on the address-phase edge, and a write is commi
 edge that ends its data phase. A read of CTRL, IRQ_STATUS or IRQ_ENABLE returns the value
 that the register takes on that edge, so a read right after a write returns the written
 value, while CH_STATUS and CH_QUALITY return the values held before the edge. Frame ends
-reach it from clk_core as per-channel toggles with a status word and a quality word, and
-mac_irq is the registered OR of IRQ_STATUS AND IRQ_ENABLE. A channel whose CTRL bit is
-cleared starts no new search, and a frame already in progress completes.
+reach it from clk_core as per-channel toggles with a status word and a quality word.
 
 Link quality
 ~~~~~~~~~~~~
@@ -753,7 +754,8 @@ Special cases
   its ring and returns it to search. The frame sends nothing to the MAC. Its status reads
   PHR_ERROR with the rate mode and length as received and a switch depth of 0.
 - No SFD. A channel that finds no SFD within 24 periods of its lock is unlocked and
-  searches again. Nothing is reported.
+  searches again. It is also unlocked at the end of the first period that gives no SFD and
+  in which 2 cP is not above E. Nothing is reported.
 - FCS error. The frame is delivered whole and its status reads FCS_ERROR.
 - Full output ring. When a byte meets a full ring, the rest of the frame is dropped, the
   frame is closed after the bytes already stored and its status reads OVERFLOW, even when
@@ -764,8 +766,8 @@ Special cases
   abort and an unlock. This happens only while the frame waits for a PHR result that is
   later than 256 chip periods, which the derivation below rules out. The late result then
   posts the status, ABORTED or PHR_ERROR, as described under `Frame decode`_.
-- Channel disabled. A channel whose CTRL bit is 0 starts no pass. A frame in progress
-  completes.
+- Channel disabled. A channel whose CTRL bit is 0 starts no new search pass. A pass
+  already running, and the refine, SFD wait and frame that follow from it, complete.
 
 Resets
 ------
@@ -816,8 +818,16 @@ interrupt. No port accepts a transfer while the logic behind it is in reset:
        is in reset. Every frame still on the air is aborted: its channel returns to search
        and an open MAC frame is closed with a close transfer. A frame cut inside its PHR
        ends without a status, and a later frame reads ABORTED (PHR_ERROR when its header
-       fails), as the interface description lists. Frames whose last chip has already
-       arrived complete. The rings, the MAC port and the registers are not reset.
+       fails), as the interface description lists. Frames whose last chip has already been
+       received complete. Frame control sees the reset 15 core cycles after the first
+       clk_smp edge that follows the fall of rst_smp_n (two synchroniser stages, the reset
+       register and its in-reset copy). It sees a chip 9 to 88 core cycles after the last
+       sample of its pulse. The channel's slot reads its two newest samples 1 to 80 cycles
+       after they are taken, and frame control sees the slot's first chip 8 cycles and its
+       second 13 cycles after the read. The second chip always ends on the newer sample,
+       read within 40 cycles. This gives the window of about one chip period that the
+       interface description states. The rings, the MAC port and the registers are not
+       reset.
    * - rst_core_n
      - Every frame in flight is aborted and the bytes still in the rings are lost. While
        the core is in reset the hclk side holds its read pointers at 0 and abandons a read
@@ -831,11 +841,11 @@ interrupt. No port accepts a transfer while the logic behind it is in reset:
        again, and a waiting MAC transfer is dropped. While the core sees the bus in reset,
        it clears its write pointers and queues and aborts every frame in flight (first byte
        taken, end not yet) and every frame that starts during the reset or in the core cycle
-       after it. The rest of an aborted frame is dropped until that channel's next frame
-       start. After hresetn rises, the core sends one close transfer for each channel whose
-       MAC frame was open, ahead of any new byte of that channel, and posts ABORTED for
-       those channels and for the aborted frames. Statuses that arrive during the reset are
-       posted after it.
+       after it (a frame starts when its first byte reaches its output ring). The rest of an
+       aborted frame is dropped until that channel's next frame start. After hresetn rises,
+       the core sends one close transfer for each channel whose MAC frame was open, ahead of
+       any new byte of that channel, and posts ABORTED for those channels and for the aborted
+       frames. Statuses that arrive during the reset are posted after it.
 
 A close transfer carries mac_data 0x00 with mac_eof high and is not part of the frame. A
 frame aborted before its first byte reached the MAC sends nothing. An ABORTED status from
@@ -863,9 +873,13 @@ adders and the approximate magnitude. Synthesis of the correlator bank alone gav
 sets the size of the block.
 
 LANES is set from the first synthesis of the whole block, to come nearest 38,000 cells. That
-synthesis gave 100,667 cells at 32 lanes and 81,729 at 16, so LANES is 16, the lowest value
-accepted. The block is still about twice the planned 38,000 cells, mostly because the
-delay-oriented mapping that the slow corner needs splits logic into small cells. The locked
+synthesis, mapped with ABC's delay script, gave 100,667 cells at 32 lanes and 81,729 at 16,
+so LANES is 16, the lowest value accepted. The flow's only ABC pass uses the area script,
+since ``flow/config.mk`` sets ABC_AREA = 1, so every netlist that it builds is mapped for
+area. An area-mapped synthesis of the release 1.2 RTL (``make synth``) gives 84,928 standard
+cells, still over twice the planned 38,000. Counted by the registers that each gate feeds,
+38% of them are in the correlator bank (20% in its 16 lanes) and 20% in tracking, and by
+kind 20% are flops and 45% two-input NAND and NOR gates and inverters. The locked
 limits give 76,000 cells as the planned size, and the sign-off size check accepts a
 synthesised netlist of up to 1.5 times that.
 
@@ -883,7 +897,9 @@ SNR, carrier offsets up to 1.28 bins), because the right code phase also passes 
 wrong bins. On noise alone its best ratio stayed below 11.7/16 against the threshold of
 13/16. The testbench run ``search`` holds frames with preambles of 2 to 9 periods. Every
 frame whose preamble has at least ceil(96/LANES) + 2 periods (8 at 16 lanes) must be
-received, and the run prints the shortest preamble received.
+received, and the run prints the shortest preamble received. The periods count from the
+first one in which the channel searches. A lock on an earlier frame ends as stated under
+`SFD`_.
 
 Soft width and clipping level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1008,6 +1024,28 @@ all eight channels drain their chip rings at once, at two values a slot, the dem
 one step every 10 cycles, 83% of the decoder, and the fill time halves to 20,480 cycles,
 which still exceeds 17,024. The deinterleaver writes one value a cycle against at most four
 values in five cycles.
+
+The same load bounds the delay from the last sample of a frame's last chip to its CH_STATUS
+update. The decoder idles only while no block waits, or while each waiting block's channel
+still has a traceback queued or running, so the frame's last block is decoded within the
+busy period of the decoder in which it becomes ready.
+
+- Frame control sees the last chip within 88 cycles of that sample (see `Resets`_). The ring
+  then drains at most 57 chips at two a slot in 2,320 cycles, and the last value closes its
+  block about 20 cycles later, 2,428 cycles in all.
+- A busy period begins with no block waiting, so each channel then holds at most 511 values
+  in its open block and 57 chips in its ring. In the T cycles of the period it adds at most
+  one value per chip period.
+- A value costs 4 cycles (8 a step), and a block up to 150 more: 80 for the restore, save
+  and pipeline, as in the 2,128 cycles of a full block, and 70 waiting for the traceback
+  engine. A channel fills at most three blocks in the period, and each of the other seven
+  channels sends one PHR block (272 cycles) at most, since its frames are at least 2,524
+  chip periods apart. The work is therefore at most 8 x 568 x 4 + 24 x 150 + 7 x 272 +
+  8 x 4 T / 80 = 23,680 + 0.4 T cycles, which bounds T to 39,470 cycles.
+- The last traceback then waits for the engine and runs (at most 70 and 67 cycles), and the
+  frame end reaches CH_STATUS within 8 cycles.
+
+That is at most about 42,040 core cycles, 526 chip periods (0.53 ms).
 
 Output ring size
 ~~~~~~~~~~~~~~~~
