@@ -893,11 +893,11 @@ LANES is set from the first synthesis of the whole block, to come nearest 38,000
 synthesis, mapped with ABC's delay script, gave 100,667 cells at 32 lanes and 81,729 at 16,
 so LANES is 16, the lowest value accepted. The flow's only ABC pass uses the area script,
 since ``flow/config.mk`` sets ABC_AREA = 1, so every netlist that it builds is mapped for
-area. An area-mapped synthesis of the release 1.2 RTL (``make synth``) gives 84,928 standard
-cells, still over twice the planned 38,000. Counted by the registers that each gate feeds,
-38% of them are in the correlator bank (20% in its 16 lanes) and 20% in tracking, and by
-kind 20% are flops and 45% two-input NAND and NOR gates and inverters. The locked
-limits give 76,000 cells as the planned size, and the sign-off size check accepts a
+area. Synthesis of the current RTL (``make synth``, run R21) gives 91,335 standard cells,
+still over twice the planned 38,000. Counted by the registers that each gate feeds, 35% of
+them are in the correlator bank (18% in its 16 lanes) and 25% in tracking (5,200 in its
+four Farrow rails), and by kind 19% are flops and 46% two-input NAND and NOR gates and
+inverters. The locked limits give 76,000 cells as the planned size, and the sign-off size check accepts a
 synthesised netlist of up to 1.5 times that.
 
 Search time
