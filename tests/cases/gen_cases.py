@@ -65,7 +65,9 @@ errors
     Nothing more. Channel 2 starts with a cut frame that ends PHR_ERROR.
 overflow
     The sample index at which the testbench raises mac_ready, which it holds low
-    from the first line until then.
+    from the first line until then. The PSDUs of channels 4 and 6 (RM2) and of
+    channel 7 and the second frame of channel 3 (RM3) repeat one octet, 0x00 or
+    0xFF, through three whole interleaver blocks or more.
 ahb
     The sample index of the CTRL write, then the value written (0x3F). Channel 6
     has a frame in progress at the write and completes it. Channel 7's frame
@@ -202,9 +204,11 @@ class Run:
         self.min_lines = 0
 
     def add(self, channel_index, rate, length, start_us, periods=16, ppm=None, fraction=None,
-            corrupt_hcs=False, corrupt_fcs=False, snr_db=None, cut=None):
+            corrupt_hcs=False, corrupt_fcs=False, snr_db=None, cut=None, payload=None):
         rng = self.rng
-        payload = rng.integers(0, 256, length - 2, dtype=np.uint8).tobytes()
+        if payload is None:
+            payload = rng.integers(0, 256, length - 2, dtype=np.uint8).tobytes()
+        assert len(payload) == length - 2, f"{self.name}: payload of {len(payload)} octets for L = {length}"
         if ppm is None:
             ppm = rng.uniform(-self.ppm_spread, self.ppm_spread)
         if fraction is None:
@@ -315,6 +319,20 @@ def overflow():
     run.add(2, 2, 40, 300)
     run.add(3, 1, 20, 500)
     run.add(5, 3, 100, 700)
+
+    # PSDUs of one repeated octet, whose coded bits are all equal after the encoder's first steps. They
+    # are added last to leave the other frames' draws as they were, and no channel holds more than 120
+    # bytes while mac_ready is low.
+    run.add(4, 2, 120, 40, payload=bytes(118))
+    run.add(6, 2, 120, 60, payload=b"\xff" * 118)
+    run.add(7, 3, 120, 80, payload=bytes(118))
+
+    # A channel's noise follows the mean SNR of its frames, so channel 3's second frame takes the
+    # SNR of its first to leave that frame's noise level as it was
+    first = run.on(3)[0]
+    second = run.add(3, 3, 96, first.end_us() + 30, payload=b"\xff" * 94)
+    second.snr_db = first.snr_db
+
     release = held.frame.end + expect.LINES_PER_CHIP * (expect.SETTLE_CHIPS + 100)
     release -= release % 8
     run.events.append(expect.Event("mac_hold", release))
