@@ -207,14 +207,17 @@ pipeline stage holds at most one multiplier with its final adder, or one adder c
   sign of Im d_k is the chip-to-chip phase step s_k. The detector is one chip late. Where
   s_(k-2) differs from s_k it is e_(k-1) = Re d_(k-1) s_(k-1) (s_(k-2) - s_k) / 2. Where
   s_(k-2) = s_k and s_(k-1) differs from both, the phase bends at both ends of chip k-1's
-  interval, and e_(k-1) is the Gardner product g_(k-1) = Re(conj(m_(k-1)) (x_(k-1) -
-  x_(k-2))), with m_(k-1) the interpolant at the midpoint before chip k-1. Where all three
+  interval, and e_(k-1) is a quarter of the Gardner product g_(k-1) = Re(conj(m_(k-1))
+  (x_(k-1) - x_(k-2))), with m_(k-1) the interpolant at the midpoint before chip k-1. The
+  quarter keeps the loop's bandwidth on random chips close to that of the differential form
+  alone, whose gains the loop filters were set for. Where all three
   steps are equal the phase is a straight line, which holds no timing, and e_(k-1) = 0.
   Runs of equal chips on both rails give alternating steps, so every chip of such a run
-  takes the Gardner form. Both forms are zero at the right timing whatever the data and
-  the carrier. The S-curve is linear through zero, with a slope of about 1.30 times the
-  squared chip magnitude per chip on random chips and 2.04 in a run of equal chips. The
-  products use the interpolants cut to 8 bits (units of 2 LSB).
+  takes the Gardner form. At the right timing the Gardner form is zero whatever the data
+  and the carrier offset, and the differential form is zero without a carrier offset and
+  averages to zero over the data with one. The S-curve is linear through zero, with a
+  slope of about 0.91 times the squared chip magnitude per chip on random chips (0.78 from
+  the differential form) and 0.51 in a run of equal chips. The products use the interpolants cut to 8 bits (units of 2 LSB).
 - Midpoint. It is taken one sample before the chip's peak at the same mu, which is half
   the chip period within 2^-9 sample, from the next older four samples.
 - Carrier phase detector. It uses the chip parity from the re-based chip index. For an even
@@ -222,7 +225,8 @@ pipeline stage holds at most one multiplier with its final adder, or one adder c
   values.
 - Loop filters. Both are proportional-integral, with gains as shifts. The gains scale with
   the signal level (its square for timing). They were set at the channel model's amplitude
-  of 80 LSB per rail and checked from 40 to 110 LSB.
+  of 80 LSB per rail and checked from 40 to 110 LSB (largest timing error from chip 64
+  0.085 chip at 40 LSB and 0.146 chip at 110 LSB in the loop check).
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +236,8 @@ pipeline stage holds at most one multiplier with its final adder, or one adder c
      - Integral
      - Limit
    * - timing, with E the sum of the slot's timing errors
-     - r -= E x 2^-14 sample
-     - T -= E x 2^-19 sample per chip
+     - r -= E x 2^-13 sample
+     - T -= E x 2^-18 sample per chip
      - r in [0, 4), T - 2 within +-2^-8 sample
    * - carrier, with E the sum of the slot's carrier errors
      - phase += E x 2^-14 turn
@@ -259,7 +263,7 @@ pipeline stage holds at most one multiplier with its final adder, or one adder c
      - 8 x 8, sums 16, signed
      - (2 LSB)^2
    * - Gardner product
-     - 8 x 8, sum of four 17, signed
+     - 8 x 8, sum of four 17, quarter kept in 15, signed
      - (2 LSB)^2
    * - timing position r
      - 18, unsigned
@@ -308,17 +312,17 @@ followed by 3,000 equal chips (``tests/unit/tracking/loop_check.py``):
    * - Figure
      - Result
    * - timing error from chip 64 on, rms
-     - 0.020 chip
+     - 0.025 chip
    * - timing error from chip 64 on, largest
-     - 0.071 chip
+     - 0.087 chip
    * - carrier phase error from the 32nd locked chip on, rms
-     - 8.4 degrees
+     - 8.5 degrees
    * - on-rail chip errors after lock (8,799 chips)
      - 0
    * - timing error from chip 64 of a run of equal chips on, rms
-     - 0.026 chip
+     - 0.025 chip
    * - timing error from chip 64 of a run of equal chips on, largest
-     - 0.081 chip
+     - 0.067 chip
 
 Search
 ~~~~~~

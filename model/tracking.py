@@ -5,8 +5,9 @@ SLOT_CYCLES = 10
 HISTORY = 6
 
 # LOOP GAINS (shifts)
-TIMING_PROPORTIONAL = 2        # r -= E << 2, r in 2^-16 sample
-TIMING_INTEGRAL = 5            # T -= E << 5, T in 2^-24 sample
+TIMING_PROPORTIONAL = 3        # r -= E << 3, r in 2^-16 sample
+TIMING_INTEGRAL = 6            # T -= E << 6, T in 2^-24 sample
+GARDNER_SHIFT = 2              # the Gardner product enters E at a quarter
 CARRIER_PROPORTIONAL = 4       # phase += EC << 4, phase in 2^-18 turn
 CARRIER_INTEGRAL = 0           # frequency += EC << 0, 2^-18 turn per chip
 
@@ -155,7 +156,7 @@ class Tracking:
             product_re = short_re * s.previous_re + short_im * s.previous_im
             product_im = short_im * s.previous_re - short_re * s.previous_im
             step = 1 if product_im < 0 else 0
-            gardner = (mid_re * short_re + mid_im * short_im) - (mid_re * s.previous_re + mid_im * s.previous_im)
+            gardner = ((mid_re * short_re + mid_im * short_im) - (mid_re * s.previous_re + mid_im * s.previous_im)) >> GARDNER_SHIFT
             if step != s.step_before:
                 timing_error += -s.previous_product if s.step_last != s.step_before else s.previous_product
             elif step != s.step_last:

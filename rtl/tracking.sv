@@ -45,7 +45,7 @@ module tracking (
   logic signed [7:0]       state_previous_re [8];
   logic signed [7:0]       state_previous_im [8];
   logic signed [15:0]      state_product [8];
-  logic signed [16:0]      state_gardner [8];
+  logic signed [14:0]      state_gardner [8];
   logic [7:0]              state_step_last;
   logic [7:0]              state_step_before;
 
@@ -103,7 +103,7 @@ module tracking (
   logic signed [7:0]       work_previous_re;
   logic signed [7:0]       work_previous_im;
   logic signed [15:0]      work_product;
-  logic signed [16:0]      work_gardner;
+  logic signed [14:0]      work_gardner;
   logic                    work_step_last;
   logic                    work_step_before;
   logic [5:0][7:0]         work_i;
@@ -367,8 +367,8 @@ module tracking (
   logic signed [12:0]      rotated_im;
   logic signed [15:0]      product;
   logic signed [15:0]      product_delay;
-  logic signed [16:0]      gardner;
-  logic signed [16:0]      gardner_delay;
+  logic signed [14:0]      gardner;             // a quarter of the Gardner product
+  logic signed [14:0]      gardner_delay;
   logic                    step;
   logic                    step_delay;
 
@@ -382,7 +382,7 @@ module tracking (
     product <= re_re + im_im;
     step <= step_im[15];
     product_delay <= product;
-    gardner <= (17'(mid_chip_re) + 17'(mid_chip_im)) - (17'(mid_reference_re) + 17'(mid_reference_im));
+    gardner <= 15'(((17'(mid_chip_re) + 17'(mid_chip_im)) - (17'(mid_reference_re) + 17'(mid_reference_im))) >>> 2);
     gardner_delay <= gardner;
     step_delay <= step;
   end
@@ -397,7 +397,7 @@ module tracking (
   logic                    before_step;
   logic                    last_step;
   logic signed [15:0]      last_product;
-  logic signed [16:0]      last_gardner;
+  logic signed [14:0]      last_gardner;
   logic                    timing_zero;
   logic                    timing_bend;
   logic                    timing_negate;
@@ -424,7 +424,7 @@ module tracking (
   assign timing_zero = step == before_step;
   assign timing_bend = timing_zero && step != last_step;
   assign timing_negate = !timing_zero && last_step != before_step;
-  assign timing_operand = !timing_zero ? 17'(last_product) : timing_bend ? last_gardner : 17'sd0;
+  assign timing_operand = !timing_zero ? 17'(last_product) : timing_bend ? 17'(last_gardner) : 17'sd0;
 
   always_ff @(posedge clk) begin
     timing_error_first <= timing_negate ? -timing_operand : timing_operand;
@@ -498,7 +498,7 @@ module tracking (
   logic                    next_step_last;
   logic                    next_step_before;
   logic signed [15:0]      next_product;
-  logic signed [16:0]      next_gardner;
+  logic signed [14:0]      next_gardner;
   logic signed [7:0]       next_previous_re;
   logic signed [7:0]       next_previous_im;
 
@@ -552,8 +552,8 @@ module tracking (
 
   always_ff @(posedge clk) begin
     if (at_cycle[8]) begin
-      position_sum <= signed'({3'd0, remaining}) - (21'(error_sum) <<< 2);
-      period_sum <= 23'(work_period) - (23'(error_sum) <<< 5);
+      position_sum <= signed'({3'd0, remaining}) - (21'(error_sum) <<< 3);
+      period_sum <= 23'(work_period) - (23'(error_sum) <<< 6);
       phase_next <= phase_out + (18'(carrier_sum) <<< 4);
       frequency_sum <= 15'(frequency) + 15'(carrier_sum);
       index_next <= index + {4'd0, chip_count};
@@ -583,7 +583,7 @@ module tracking (
         state_previous_re[c] <= 8'sd0;
         state_previous_im[c] <= 8'sd0;
         state_product[c] <= 16'sd0;
-        state_gardner[c] <= 17'sd0;
+        state_gardner[c] <= 15'sd0;
         state_step_last[c] <= 1'b0;
         state_step_before[c] <= 1'b0;
       end else if (state_write && work_channel == 3'(c)) begin
