@@ -897,9 +897,9 @@ LANES is set from the first synthesis of the whole block, to come nearest 38,000
 synthesis, mapped with ABC's delay script, gave 100,667 cells at 32 lanes and 81,729 at 16,
 so LANES is 16, the lowest value accepted. The flow's only ABC pass uses the area script,
 since ``flow/config.mk`` sets ABC_AREA = 1, so every netlist that it builds is mapped for
-area. Synthesis of the current RTL (``make synth``, run R21) gives 91,335 standard cells,
-still over twice the planned 38,000. Counted by the registers that each gate feeds, 35% of
-them are in the correlator bank (18% in its 16 lanes) and 25% in tracking (5,200 in its
+area. Synthesis of the current RTL (``make synth``, run R21) gives 92,053 standard cells,
+still over twice the planned 38,000. Counted by the registers that each gate feeds, 36% of
+them are in the correlator bank (19% in its 16 lanes) and 25% in tracking (5,300 in its
 four Farrow rails), and by kind 19% are flops and 46% two-input NAND and NOR gates and
 inverters. The locked limits give 76,000 cells as the planned size, and the sign-off size check accepts a
 synthesised netlist of up to 1.5 times that.
