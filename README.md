@@ -21,6 +21,21 @@ stamps (see Status); it is not one run from an empty folder. The RTL is frozen a
 reason from a report, a review or a failing test. The table gives every target against
 R20's figure.
 
+The tree after release 1.2 mends chip tracking through runs of equal chips (commits
+4d9708d and 28b3b93; specification, Tracking). Frames whose PSDU is one repeated octet at
+RM2 or RM3 lost chip timing on the release 1.2 RTL: the timing error detector was zero on
+every chip of such a run, and the sampling point drifted off the chip peak. The detector now
+takes a quarter of the Gardner product at the chip's midpoint where the phase bends at both
+ends of the chip's interval. Run overflow of the bench carries four such frames. On this
+tree the unit tests, the loop check and `signoff run --only design,bench` pass, but the
+mutants check fails (24 of 30 caught over all modules, 26 needed, at commit 28b3b93): besides
+the six survivors listed under Known weaknesses, a flipped bit of a traceback start state
+candidate (viterbi_acs.sv:279), a lane input LSB stuck at 1 (corr_bank.sv:203) and, in
+control, the best-metric restart at every word (viterbi_acs.sv:308) survive, since the weak
+frames of run errors decode differently with the mended loop. Its layout has not yet been
+signed off: the table and the figures below are release 1.2's, for commit 2dc0307, and
+not this tree's.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.369 ns worst setup at ss in func; shift +15.88 ns | `signoff run` slack, run R20 |
