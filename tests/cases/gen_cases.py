@@ -297,14 +297,16 @@ def errors():
     run.add(3, 3, 24, 100, corrupt_fcs=True)
     fourth = run.add(4, 2, 10, 120, corrupt_hcs=True)
     run.add(4, 3, 20, fourth.end_us() + 30)
-    run.add(6, 1, 10, 1510, snr_db=3.0)
+    run.add(6, 1, 10, 415, snr_db=3.0)
 
-    # Weak frames decode with bit errors, and the model gives the bytes and the result. The
-    # starts of channels 5 and 6 put one search pass of each within a few LSB of the detection
-    # threshold, so the pass energy and the lane maximum must be exact. Channel 7 has so many
-    # errors that its bytes depend on the state each traceback starts from.
-    run.add(5, 3, 40, 208.5, snr_db=WEAK_SNR_DB + 0.1)
-    run.add(7, 3, 40, 230, snr_db=WEAK_SNR_DB - 0.5)
+    # Weak frames decode with bit errors, and the model gives the bytes and the result. Their
+    # starts come from a grid of receiver model runs. Channels 5 and 6 detect in a search pass
+    # where 16 x best metric exceeds 13 x pass energy by only 13 and 44. A pass energy 1 LSB
+    # high on channel 5, or 4 LSB high on channel 6, misses that pass, and the lock then comes
+    # two periods later with another CH_QUALITY. Channels 5 and 7 have so many errors that a
+    # traceback started from a state other than the best one changes their bytes.
+    run.add(5, 3, 40, 111.5, snr_db=WEAK_SNR_DB + 0.1)
+    run.add(7, 3, 40, 228, snr_db=WEAK_SNR_DB - 0.5)
 
     # The signal ends in the middle of a PHR bit, and channel 2 decodes the rest of its PHR from
     # noise before the frame at 2560 us
