@@ -28,15 +28,9 @@ every chip of such a run, and the sampling point drifted off the chip peak. The 
 takes a quarter of the Gardner product at the chip's midpoint where the phase bends at both
 ends of the chip's interval. Run overflow of the bench carries four such frames. On this
 tree the unit tests, the loop check and `signoff run --only design,bench,mutants,coverage`
-pass. The weak frames of run errors decoded differently with the mended loop, so at commit
-28b3b93 three more mutants survived (24 of 30 caught over all modules, 26 needed, and 17 of
-20 in control): a flipped bit of a traceback start state candidate (viterbi_acs.sv:279), a
-lane input LSB stuck at 1 (corr_bank.sv:203) and the best-metric restart at every word
-(viterbi_acs.sv:308). Those frames now start where, in the receiver model, a search pass
-lies just over the detection threshold and the bytes depend on the traceback start state.
-The check then catches 26 of 30 and 18 of 20, and only the six survivors listed under Known
-weaknesses remain. Its layout has not yet been signed off: the table and the figures below
-are release 1.2's, for commit 2dc0307, and not this tree's.
+pass (26 of 30 mutants caught over all modules, 18 of 20 in control, the six survivors
+listed under Known weaknesses left). Its layout has not yet been signed off: the table and
+the figures below are release 1.2's, for commit 2dc0307, and not this tree's.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
