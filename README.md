@@ -103,6 +103,16 @@ hold +0.047 ns at ff (+0.140 ns at tt, +0.374 ns at ss) in both modes, clock-pin
 SRAM pin slew (0.095 ns) and utilization pass.
 
 Known weaknesses, found by reasoning or by probes and not fixed:
+- A run in which each rail alternates (chips in pairs, 0011...) turns the phase at a
+  constant rate, so neither timing detector sees anything and the loop holds its period
+  integral through it. An RM2 codeword with m[2:0] = 010 is eight such chips. Whether a
+  legal PSDU can repeat such codewords over many interleaver rows was not worked out, and
+  no bench run or loop check has such a run.
+- Of the four frames of run overflow whose PSDU is one repeated octet, one (channel 4, RM2,
+  0x00 octets, L = 120) fails on the release 1.2 RTL and three pass there. The loop check
+  fails the release 1.2 model on all 16 of its equal-chip channels (0.500 chip).
+- Channel 5 of run errors catches the lane input mutant (corr_bank.sv:203) only by taking a
+  detection margin of 13 to exactly 0; channel 6 catches it with 44 to -21.
 - A refine period that ends on the first chip of a two-chip slot still costs the first
   SFD-wait period when the code phase is 0. The period begun on the slot's second chip is
   dropped at the lock, because the lock re-bases the chip counter, and the next period starts
