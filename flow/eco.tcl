@@ -416,6 +416,67 @@ proc upsize_weak_drivers {} {
   return [dict size $resized]
 }
 
+# SRAM PINS
+# An SRAM output pin over its capacitance limit (R21: u_sv1.u_sram/dout1[0],
+# 0.04 pF against 0.03 pF on a 191 um net) takes a buf_4 beside the pin, so
+# that the pin drives only a short wire and the buffer drives the net.
+proc buffer_macro_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set buffered 0
+  foreach pin [limit_violations] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "BLOCK"} continue
+    set iterm [$inst findITerm [string range $pin $slash+1 end]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    set label [string map {. _ / _ [ _ ] _} $pin]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block $master ${label}_output_buffer]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${label}_output]
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+    incr buffered
+    puts "eco: buffer at $pin for its capacitance limit"
+  }
+  return $buffered
+}
+
+# The SRAM address and mask pins are held to 0.1 ns, each driven by a buf_8
+# beside it. Where one reads over slew_ns at the slow corner, its buffer takes
+# the next stronger size and moves to the pin, and legalisation places it as
+# near as the rows allow (R21: u_cb0.u_sram/wmask0[2] at 0.101 ns on sign-off's
+# extraction, its buffer 31 um from the pin, 42 um of wire).
+proc tighten_sram_pin_buffers {slew_ns} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach entry [sram_inputs_over $slew_ns] {
+    lassign $entry inst iterm net slew
+    if {![regexp {^(addr|wmask)} [[$iterm getMTerm] getName]]} continue
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "NULL" || ![string match *__buf_* [[$driver getMaster] getName]]} continue
+    set stronger [stronger_master [$driver getMaster]]
+    if {$stronger eq "NULL"} continue
+    set name [$driver getName]
+    replace_cell $name [$stronger getName]
+    set box [$iterm getBBox]
+    lassign [$driver getLocation] x y
+    $driver setLocation [$box xMin] $y
+    puts [format "eco: %s -> %s beside %s/%s, %.3f ns" $name [$stronger getName] \
+      [$inst getName] [[$iterm getMTerm] getName] $slew]
+    incr moved
+  }
+  return $moved
+}
+
 # GUIDES
 # Global routing with -allow_congestion marks the guides in an overflowed
 # gcell as congested, and the detailed router then refuses to start
@@ -583,6 +644,8 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   # which leaves the split nets' old wires in place until they are routed
   # again.
   upsize_weak_drivers
+  buffer_macro_outputs
+  tighten_sram_pin_buffers 0.095
   buffer_macro_pins [macro_pin_violations [antenna_violations]]
   split_sram_input_nets 1.20
   repair_design
