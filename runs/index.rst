@@ -230,3 +230,13 @@ A dash means the stage was not reached.
      - 0
      - 885,344
      - r20-release.rst
+   * - R21
+     - 28b3b93, 6aa93c7
+     - release build of the tracking mend from an empty folder (outline fixed, 92,053 cells); clock stage above R18's bar on placement parasitics; global route without overflow; detailed route 0 violations in 2,492 s; first ECO left an SRAM output over its capacitance limit and a mask pin at 0.101 ns; second ECO (6aa93c7) clean; SIGNOFF PASS; own clock report misses scan_clk in mode shift (3.516 ns, 0.635 ns), every other own check passes; release 1.3
+     - +0.462
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 933,577
+     - r21-release.rst

@@ -8,59 +8,78 @@ decodes the rate-1/2, K = 7 code with a 64-state soft Viterbi decoder, checks th
 hands decoded bytes to the MAC on the east edge, with an AHB-Lite register slave. It is
 hardened flat in sky130hd as one level, `atyrau_demod`, with eight SRAM macros, at 80 MHz.
 
-![Routed design, run R20](runs/r20-route-small.png)
+![Routed design, run R21](runs/r21-route-small.png)
 
-Release 1.2 (doc/release-1.2.rst) is signed off by run R20 (runs/r20-release.rst):
-**SIGNOFF PASS**, all checks passing in both modes at ss, tt and ff, and every project
-check passing, the clock report among them, so `make signoff` exits 0. Clock insertion and
-skew now meet their targets in every tree and both modes. R20 is `make signoff NUM_CORES=14
-SIGNOFF_ARGS="--record -j 12"` of commit 2dc0307 in a clean clone whose stages up to
-finishing were built from an empty build folder by run R18 and kept by their content
-stamps (see Status); it is not one run from an empty folder. The RTL is frozen at commit
-9f33971 (LANES = 16) with the fixes of review findings F2 and F3: later RTL changes need a
-reason from a report, a review or a failing test. The table gives every target against
-R20's figure.
-
-The tree after release 1.2 mends chip tracking through runs of equal chips (commits
-4d9708d and 28b3b93; specification, Tracking). Frames whose PSDU is one repeated octet at
-RM2 or RM3 lost chip timing on the release 1.2 RTL: the timing error detector was zero on
-every chip of such a run, and the sampling point drifted off the chip peak. The detector now
-takes a quarter of the Gardner product at the chip's midpoint where the phase bends at both
-ends of the chip's interval. Run overflow of the bench carries four such frames. On this
-tree the unit tests, the loop check and `signoff run --only design,bench,mutants,coverage`
-pass (26 of 30 mutants caught over all modules, 18 of 20 in control, the six survivors
-listed under Known weaknesses left). Its layout has not yet been signed off: the table and
-the figures below are release 1.2's, for commit 2dc0307, and not this tree's.
+Release 1.3 (doc/release-1.3.rst) is built and judged by run R21 (runs/r21-release.rst),
+a build from an empty folder in one clean clone: **SIGNOFF PASS**, all sign-off checks
+passing in both modes at ss, tt and ff. Every project check passes but the clock report,
+which reads scan_clk in mode shift at 3.516 ns of insertion and 0.635 ns of skew at ss
+against 3.5 and 0.6 ns (signoff/pending), so `make signoff` exits 1. Release 1.3 mends
+chip tracking through runs of equal chips (specification, Tracking): frames whose PSDU is
+one repeated octet at RM2 or RM3 lost chip timing on release 1.2, because the timing error
+detector was zero on every chip of such a run. The RTL is frozen at commit 9f33971
+(LANES = 16) with the fixes of review findings F2 and F3 and the tracking mend (commits
+4d9708d and 28b3b93): later RTL changes need a reason from a report, a review or a failing
+test. The table gives every target against R21's figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.369 ns worst setup at ss in func; shift +15.88 ns | `signoff run` slack, run R20 |
-| Hold at ss, tt and ff, both modes | no violation | +0.047 ns worst at ff, +0.140 ns at tt, +0.374 ns at ss, the same in shift | `signoff run` slack, run R20 |
-| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 94 hold buffers, 941 um2, 0.11% of 885,344 um2 of standard cells (fill, taps and decap left out); tt hold +0.140 ns | scripts/hold_report.tcl on sign-off's extraction, run R20 |
-| Clock-pin slew | 150 ps at tt | passes: 139.1 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R20 |
-| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.095 ns at an SRAM mask pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R20 |
-| Antenna | no violation | passes: 0 nets break an antenna rule | `signoff run` antenna, run R20 |
-| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 4,112 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R20 |
-| Clock insertion | 3.5 ns at most per tree | clk_core 3.381 ns latest register at ss (mean 3.210 ns), hclk 3.120 ns, clk_smp 3.090 ns; scan_clk in mode shift 3.426 ns | scripts/clock_report.tcl on sign-off's extraction, run R20 (release 1.1: clk_core 3.98 ns) |
-| Clock skew | 0.6 ns within each domain | clk_core 0.498 ns at ss (0.235 at tt, 0.152 at ff), hclk 0.219 ns, clk_smp 0.050 ns; scan_clk in mode shift 0.498 ns | scripts/clock_report.tcl on sign-off's extraction, run R20 (release 1.1: clk_core 0.90 ns) |
-| Tree means | the three functional trees within 0.4 ns | 0.190 ns at ss, 0.183 ns at tt, 0.148 ns at ff | scripts/clock_report.tcl on sign-off's extraction, run R20 |
-| Static IR drop | 2% per rail | 0.34% (6.15 mV) on VDD and 0.33% (5.99 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R20 |
-| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R20 |
-| SRAM address and mask pin slew | 0.1 ns | 0.095 ns worst (u_cb0.u_sram/wmask0[2]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R20 |
-| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.06 by 2140.64 um (1.399 to 1), die 3015.30 by 2162.40 um; 45.9% at the floorplan, 47.7% after the ECO | scripts/utilization.py, run R20 |
-| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R20 |
-| Cells | about 38,000 (estimate), LANES 16 to 48 | 84,928 after synthesis at LANES = 16, the smallest allowed; 81,625 logic cells by sign-off's size check | run R20 synthesis (R18's) |
-| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R20 |
-| Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame; 49 after a late header | bench runs switch, reset_smp |
+| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.462 ns worst setup at ss in func (u_tracking.work_position[16] to u_farrow_re); shift +15.89 ns | `signoff run` slack, run R21 |
+| Hold at ss, tt and ff, both modes | no violation | +0.053 ns worst at ff, +0.141 ns at tt, +0.401 ns at ss, the same in shift | `signoff run` slack, run R21 |
+| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 200 hold buffers, 2,002 um2, 0.21% of 933,577 um2 of standard cells (fill, taps and decap left out); tt hold +0.141 ns | scripts/hold_report.tcl on sign-off's extraction, run R21 |
+| Clock-pin slew | 150 ps at tt | passes: 134.8 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R21 |
+| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.094 ns at an SRAM address pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R21 |
+| Antenna | no violation | passes: 0 nets break an antenna rule | `signoff run` antenna, run R21 |
+| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 2,475 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R21 |
+| Clock insertion | 3.5 ns at most per tree | clk_core 3.466 ns latest register at ss (mean 3.238 ns), hclk 3.165 ns, clk_smp 3.123 ns; **missed**: scan_clk in mode shift 3.516 ns (signoff/pending) | scripts/clock_report.tcl on sign-off's extraction, run R21 (release 1.2: clk_core 3.381 ns, scan_clk 3.426 ns) |
+| Clock skew | 0.6 ns within each domain | clk_core 0.597 ns at ss (0.325 at tt, 0.211 at ff), hclk 0.278 ns, clk_smp 0.191 ns; **missed**: scan_clk in mode shift 0.635 ns (signoff/pending) | scripts/clock_report.tcl on sign-off's extraction, run R21 (release 1.2: clk_core 0.498 ns, scan_clk 0.498 ns) |
+| Tree means | the three functional trees within 0.4 ns | within 0.194 ns at each of ss, tt and ff | scripts/clock_report.tcl on sign-off's extraction, run R21 |
+| Static IR drop | 2% per rail | 0.35% (6.35 mV) on VDD and 0.35% (6.29 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R21 |
+| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R21 |
+| SRAM address and mask pin slew | 0.1 ns | 0.094 ns worst (u_pm.u_sram/addr1[7]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R21 |
+| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.06 by 2140.64 um (1.399 to 1), die 3015.30 by 2162.40 um, fixed; 46.6% at the floorplan, 48.4% after the ECO | scripts/utilization.py, run R21 |
+| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R21 |
+| Cells | about 38,000 (estimate), LANES 16 to 48 | 92,053 after synthesis at LANES = 16, the smallest allowed | run R21 synthesis |
+| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R21 |
+| Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R20 |
-| Coverage | 90% of lines and branches | passes (12 of 12 items) | `signoff run` coverage, run R20 |
+| Chip tracking | timing tracking for the whole frame | 0.067 chip largest timing error through 3,000 equal chips after the preamble at 20 dB within 80 ppm and 23 kHz (model, bit-exact with the RTL); four frames of one repeated octet in bench run overflow end GOOD | tests/unit/tracking/loop_check.py; `signoff run` bench, run R21 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R21 |
+| Coverage | 90% of lines and branches | passes (99.4% of lines, 98.2% of branches, 12 of 12 items) | `signoff run` coverage, run R21 |
 Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
 read paths, the SRAM clock advance, IR drop and power) are estimates.
 
 ## Status
 
-Release 1.2 is the current release. Against release 1.1 (commit 9cede7a, run R14) its
+Release 1.3 is the current release. Against release 1.2 (commit 2dc0307, run R20) its
+tracking takes a quarter of the Gardner product at each chip's midpoint where the phase
+bends at both ends of the chip's interval, so that every chip of a run of equal chips
+steers the timing loop; the sample history keeps six samples a channel; the outline is
+fixed at release 1.2's core in `flow/config.mk`, since the midpoint datapath adds about
+7,100 cells (92,053 standard cells at synthesis); and the ECO buffers an SRAM output over
+its capacitance limit and moves a stronger buffer to an SRAM address or mask pin over
+0.095 ns. Run overflow of the bench carries four frames whose PSDU is one repeated octet,
+and run errors has its weak frames where the detection margins and the traceback start
+state matter again (26 of 30 mutants caught, 18 of 20 in control).
+
+Run R21 built it from an empty build folder: `make globalroute NUM_CORES=10` and `make eco
+NUM_CORES=14` at 28b3b93, then, after a first sign-off showed u_sv1.u_sram/dout1[0] at
+39.4 fF against 27.6 fF and the project's check read u_cb0.u_sram/wmask0[2] at 0.101 ns,
+`make eco NUM_CORES=14` and `make signoff NUM_CORES=14 SIGNOFF_ARGS="--record -j 12"` at
+6aa93c7 (its earlier stages kept by their content stamps) and `make handoff`. The second ECO (2,131 s) made
+the same tap balance (91 stages taken out, 7 added; expected clk_core latest 3.416 ns),
+buffered the SRAM output, moved two address and mask pin buffers (buf_8 to buf_12), and
+ended after two rounds with hold +0.053 ns and no slew, capacitance or antenna miss.
+Sign-off (2,475 s to its last check, DRC): **SIGNOFF PASS**, 28 checks pass; setup +0.462
+ns at ss, hold +0.053 ns at ff (+0.141 ns at tt, +0.401 ns at ss) in both modes, clock-pin
+slew 134.8 ps at tt. Own checks: scan shift (8 chains of 2,147 to 2,148 flops), four-state
+reset, hold (200 hold buffers, 0.21% of cell area), SRAM pin slew (0.094 ns) and
+utilization pass; the clock report passes clk_core (3.466 ns latest, 0.597 ns skew), hclk
+and clk_smp but misses scan_clk in mode shift (3.516 ns, 0.635 ns), so `make signoff`
+exits 1. The hand-off views read back (334 s), with the models within 0.13 ns of the
+netlist.
+
+Release 1.2 (run R20) is summarised below as it was released. Against release 1.1 (commit 9cede7a, run R14) its
 floorplan keeps every cell out of the routing row along each SRAM north and south face
 (cut rows under a hard blockage, in place of the move before global routing), the clock
 report measures scan_clk in mode shift as well, and the clock tree has a fourth structure.
@@ -86,10 +105,9 @@ against 150 ps). Run R20 (runs/r20-release.rst) added a clock pin slew step to t
 to finishing were kept by their content stamps.
 
 Release 1.1 is built from its commit: `git checkout 9cede7a`, then `make signoff
-NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder; release 1.2 likewise from
-commit 2dc0307. A build from an empty folder routes differently from R18 after the
-antenna repair of global routing (Known weaknesses), so its figures differ by a little
-from R20's.
+NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder; releases 1.2 and 1.3
+likewise from commits 2dc0307 and 6aa93c7. Runs repeat exactly only up to global routing
+(Known weaknesses), so a later build's figures may differ by a little from R20's and R21's.
 
 Run R20 ran `make eco NUM_CORES=14` and `make signoff NUM_CORES=14 SIGNOFF_ARGS="--record
 -j 12"` at 2dc0307. Its ECO (2,851 s) took out 67 balance stages and added 28 as in R19,
