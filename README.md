@@ -198,7 +198,8 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   phr_wait in place of phr_cut its twelve runs took 58 s in all on a machine with a load of
   about 14 (`signoff run --only design,bench`).
 
-CI (`.ci/run`) passed on a clean clone of commit 6a987f2 with an empty HOME in 1,436 s (24
+`make ci` (the test command of `.ci/run`) passed 11 steps of 11 in 731 s in a clean clone of
+commit 5342209, the release 1.3 tree, beside no other run. CI (`.ci/run`) passed on a clean clone of commit 6a987f2 with an empty HOME in 1,436 s (24
 minutes). On commit 44846ad it passed 10 steps of 10 in 1,535 s at the lowest scheduling
 priority beside R11's global placement: the flow step (placement without timing) took 904
 s and the function checks (mutants and coverage included) 1,224 s beside it. On commit
