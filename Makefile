@@ -95,13 +95,12 @@ ECO_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(WORK)/reports/sky130hd/atyrau_dem
 
 eco: final
 	@mkdir -p $(STAMPS)
-	@hash=$$( { sha256sum flow/eco.tcl flow/clock_taps.tcl flow/extract.tcl flow/extract_session.tcl flow/hooks/clock_figures.tcl; cat $(STAMPS)/final; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum flow/eco.sh flow/eco.tcl flow/clock_taps.tcl flow/extract.tcl flow/extract_session.tcl flow/hooks/clock_figures.tcl; cat $(STAMPS)/final; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(STAMPS)/eco ] && [ "$$(cat $(STAMPS)/eco)" = "$$hash" ] && [ -f $(RESULTS)/7_eco.gds ]; then \
 	  echo "eco: inputs unchanged, kept 7_eco.gds"; \
 	else \
 	  rm -f $(STAMPS)/eco; start=$$(date +%s); \
-	  env $(ECO_ENV) openroad -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl \
-	    > $(WORK)/logs/sky130hd/atyrau_demod/base/7_eco.log 2>&1 && \
+	  env $(ECO_ENV) flow/eco.sh $(NUM_CORES) $(WORK)/logs/sky130hd/atyrau_demod/base/7_eco.log && \
 	  klayout -zz -rd design_name=atyrau_demod -rd in_def=$(RESULTS)/7_eco.def \
 	    -rd in_files="$(ECO_GDS_INPUTS)" -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \
 	    -rd tech_file=$(WORK)/objects/sky130hd/atyrau_demod/base/klayout.lyt -rd layer_map= \

@@ -1193,10 +1193,17 @@ cells from the mux to a flop, and bounds what each stage drives instead.
   clk_core's skew opened from 0.39 ns at the clock stage to 0.70 ns (run R18). The ECO
   therefore balances the taps of clk_core and hclk again on its own extraction of the routed
   database, before any other change (``flow/clock_taps.tcl``). Each tap gains or loses
-  whole stages at the tap end of its chain, counted at 0.19 ns a stage (the routed chains'
-  stages take 0.18 to 0.22 ns each at ss), so that its mean lands nearest a target 0.08 ns
-  below the latest tap that has no chain, which cannot be made earlier. The ECO's
-  extraction of the round then shows what the balance gave.
+  whole stages at the tap end of its chain, so that its mean lands nearest a target 0.08 ns
+  below the latest tap that has no chain, which cannot be made earlier. A stage counts at
+  what such a stage gave on R21's ECO extraction: 0.17 ns taken out of a chain that keeps
+  one, 0.22 ns for a chain's last stage, since the tap driver then takes the column net's
+  slow edge in place of that stage's, 0.17 ns put in front of a chain and 0.26 ns as a
+  first stage. A tap moves only where that brings it at least 0.03 ns nearer its target.
+  The balance runs in each of the ECO's first three rounds, each on the extraction of the
+  round before: a tap driver that loses its whole chain loads its column net itself, so
+  the column's other taps come out later (0.05 to 0.11 ns on column 13 of R21 when 17 of
+  its 19 taps lost their last stage), and one balance on expected figures left clk_core's
+  latest register 0.05 ns and its earliest 0.14 ns beyond what it expected (R21).
 - Clock pin slew. Sign-off holds every register and SRAM clock pin to 150 ps at tt. The
   ECO times ss and ff only, so in its first round it takes a pin over 0.24 ns at ss as
   over the limit: on sign-off's extraction of run R19 the slew at the clock pins was 1.65
@@ -1211,17 +1218,25 @@ cells from the mux to a flop, and bounds what each stage drives instead.
   like clk_core.
 - clk_smp reaches only sample_capture. The tree builder grows its tree below its mux, and
   clock buffers (clkbuf_4, not delay cells, so that they track the other trees across
-  corners) at the root bring the latest register of clk_smp and of hclk to the nearest
-  step of the mean insertion of clk_core at ss, with each tree's mean within 0.30 ns of
+  corners) at the root bring the latest register of clk_smp and of hclk to the nearest step
+  of the mean insertion of clk_core at ss, with each tree's mean within 0.30 ns of
   clk_core's. Chains that matched the means exactly put hclk's latest register 0.28 ns past
   clk_core's mean (run R16), and a chain that stopped a step short left clk_smp 0.3 ns
-  early, where scan_clk's skew began (run R17). The ECO applies the same rule again on its
-  extraction of the routed database, adding or taking away whole stages, on the figures that
-  its tap balance is expected to leave. The tree builder does not balance gated against free
-  branches: the five free sample-clock registers (the reset synchroniser and the sample
-  toggle) sat 0.15 ns before the twenty behind its gates, and scan_clk took them as the
-  start of its skew. Clock buffers at the input of each early group of registers that
-  share a net bring it to the latest group.
+  early, where scan_clk's skew began (run R17). The ECO sets the chains again in each of its
+  balance rounds, adding or taking away whole stages, on the figures that its tap balance is
+  expected to leave, by a rule of its own: the middle of each tree's flops at ss goes
+  nearest the middle of clk_core's flops, with its latest flop no later than clk_core's and
+  its mean within 0.30 ns of clk_core's. In mode shift scan_clk drives all three trees, and
+  it reaches clk_core's flops 0.05 ns later and clk_smp's 0.05 ns earlier than their own
+  clocks do (R21), so the scan skew is then clk_core's skew and that difference; with the
+  clock stage's rule, clk_smp's earliest flop stayed 0.18 ns before clk_core's earliest in
+  mode shift. A stage on either tree costs no hold buffer: on R21's sign-off extraction at
+  ff clk_core's paths into clk_smp had 1.48 ns of hold slack, into hclk 0.249 ns, and hclk's
+  inputs 0.425 ns, where a clkbuf_4 stage takes about 0.09 ns. The tree builder does not
+  balance gated against free branches: the five free sample-clock registers (the reset
+  synchroniser and the sample toggle) sat 0.15 ns before the twenty behind its gates, and
+  scan_clk took them as the start of its skew. Clock buffers at the input of each early
+  group of registers that share a net bring it to the latest group.
 - scan_clk. The port drives the core and bus muxes beside it directly, and a clkbuf_16
   beside the port drives the sample clock's mux, which stands beside sample_capture 1.25 mm
   away. Both nets are kept from repair. In mode func scan_clk is data to the muxes, and the

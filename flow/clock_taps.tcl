@@ -8,14 +8,53 @@
 # 0.15 ns faster than their estimates, and the short chains do not. The taps
 # with the longest chains are then the latest and the taps without one the
 # earliest: clk_core's skew opened from 0.39 ns at the clock stage to 0.70 ns
-# on the ECO's extraction (run R18). The ECO therefore balances the taps once
-# more on its own extraction, before any other change: each tap gains or loses
-# whole stages at its chain's tap end, so that its mean at the slow corner
-# lands nearest a target a margin below the latest tap that has no chain,
-# which cannot be made earlier. The routed chains' clkbuf_2 stages take 0.18
-# to 0.22 ns each at ss_100C_1v60 (R18, the ECO's extraction), so a tap is
-# counted at 0.19 ns a stage, and one round lands each tap within about
-# 0.1 ns of the target. Sourced by flow/eco.tcl after clock_figures.tcl.
+# on the ECO's extraction (run R18). The ECO therefore balances the taps again
+# on its own extraction, in its first two rounds, before any other change of
+# the round: each tap gains or loses whole stages at its chain's tap end, so
+# that its mean at the slow corner lands nearest a target a margin below the
+# latest tap that has no chain, which cannot be made earlier.
+#
+# A stage's worth depends on where it stands. On R21's ECO extraction, one
+# stage taken out of a chain that kept at least one moved its tap by -0.14 to
+# -0.19 ns on average for chains of two to five (-0.10 ns behind column 13,
+# whose net reaches the first stage with a 0.58 ns edge); a chain of one taken
+# out moved its tap by -0.23 ns on average (-0.13 to -0.42 ns), since the tap
+# driver then takes the column's slow edge in place of the first stage's
+# 0.40 ns; a stage put in front of a chain moved it by +0.17 ns (+0.16 to
+# +0.19 ns), and a first stage in front of a tap without one by +0.26 ns
+# (+0.19 to +0.38 ns). A count of 0.19 ns for every stage left column 13's
+# taps 0.09 ns past their target, and its latest register set clk_core's
+# insertion (3.466 ns, R21). The balance therefore counts each stage at the
+# figure of its place (tap_stage_ns) and takes the count that lands nearest
+# the target, and each later balance round starts from what the round before
+# it gave. A tap driver that loses its whole chain loads its column net
+# itself: when a second round took the last stage from 17 of column 13's 19
+# taps, the column's wire delay grew from about 0.20 to 0.25 ns, every tap on
+# it came out 0.05 to 0.11 ns later, and the two taps that kept their stage
+# became the latest (3.43 ns mean, R21's first round resumed). A third balance
+# round takes those up. Sourced by flow/eco.tcl after clock_figures.tcl.
+set ::tap_stage_ns {remove 0.17 remove_last 0.22 add 0.17 add_first 0.26}
+# A tap moves only where that brings it at least this much nearer its target,
+# so that a later round leaves alone a tap that stands about midway between
+# two counts, rather than moving it and its column's other taps by a stage's
+# error.
+set ::tap_gain_ns 0.03
+
+# Expected shift of a tap's mean, in ns, when STAGES stages are added (or
+# taken out, if negative) at a chain of LENGTH stages.
+proc tap_stage_shift {length stages} {
+  set shift 0.0
+  if {$stages < 0} {
+    for {set left [expr {$length - 1}]} {$left >= $length + $stages} {incr left -1} {
+      set shift [expr {$shift - [dict get $::tap_stage_ns [expr {$left == 0 ? "remove_last" : "remove"}]]}]
+    }
+  } else {
+    for {set have $length} {$have < $length + $stages} {incr have} {
+      set shift [expr {$shift + [dict get $::tap_stage_ns [expr {$have == 0 ? "add_first" : "add"}]]}]
+    }
+  }
+  return $shift
+}
 
 # Register clock pins below one tap net, by their timing names (the database
 # escapes brackets, timing names do not). Clock gates, leaf buffers and the
@@ -87,8 +126,9 @@ proc eco_add_stage {driver tap_net index} {
 # Balances the taps of one tree (core or bus). SLOW maps each register clock
 # pin of the tree's clock to its insertion at the slow corner in ns. Returns
 # the expected shift of each register moved, and the nets that changed their
-# pins without a new cell on them, which must be routed again.
-proc rebalance_taps {tree slow step_ns margin_ns} {
+# pins without a new cell on them, which must be routed again. A tap gains at
+# most MOST_ADDED stages.
+proc rebalance_taps {tree slow margin_ns {most_added 4}} {
   set block [ord::get_db_block]
   set taps {}
   foreach net [$block getNets] {
@@ -120,9 +160,17 @@ proc rebalance_taps {tree slow step_ns margin_ns} {
   set means {}
   dict for {name info} $taps {
     lassign $info mean driver length pins
-    set stages [expr {round(($target - $mean) / $step_ns)}]
-    if {$stages < -$length} { set stages [expr {-$length}] }
-    lappend means [expr {$mean + $stages * $step_ns}]
+    set stages 0
+    set best [expr {abs($mean - $target)}]
+    for {set count -$length} {$count <= $most_added} {incr count} {
+      set miss [expr {abs($mean + [tap_stage_shift $length $count] - $target)}]
+      if {$miss < $best - $::tap_gain_ns} {
+        set best $miss
+        set stages $count
+      }
+    }
+    set shift [tap_stage_shift $length $stages]
+    lappend means [expr {$mean + $shift}]
     if {$stages == 0} continue
     if {$stages < 0} {
       for {set stage 0} {$stage < -$stages} {incr stage} { set input [eco_remove_stage $driver $name] }
@@ -132,7 +180,7 @@ proc rebalance_taps {tree slow step_ns margin_ns} {
       for {set stage 1} {$stage <= $stages} {incr stage} { eco_add_stage $driver $name [expr {$length + $stage}] }
       incr added $stages
     }
-    foreach pin $pins { dict set shifts $pin [expr {$stages * $step_ns}] }
+    foreach pin $pins { dict set shifts $pin $shift }
     puts [format "eco: tap %s mean %.3f ns, chain %d, %+d stages" $name $mean $length $stages]
   }
   puts [format "eco: tap balance of %s: %d taps, target %.3f ns, %d stages added, %d taken out, expected tap means %.3f to %.3f ns" \

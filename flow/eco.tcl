@@ -11,18 +11,24 @@ foreach {corner file} [list slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_f
   read_liberty -corner $corner $liberty/$file
   foreach lib $sram_libs { read_liberty -corner $corner $lib }
 }
-# RESUMING
-# Each round writes its database before it is extracted. ECO_RESUME_ROUND=N
-# starts a new session at round N from the database of round N-1; the make
-# target always starts at round 1 from the routed database.
-set first_round 1
-set start_db $results/6_final.odb
-if {[info exists ::env(ECO_RESUME_ROUND)] && $::env(ECO_RESUME_ROUND) > 1} {
-  set first_round $::env(ECO_RESUME_ROUND)
-  set start_db $results/7_eco_round_[expr {$first_round - 1}].odb
-  if {![file exists $start_db]} { error "eco: no $start_db to resume from" }
-  puts "eco: resumed at round $first_round from $start_db"
-}
+# SESSIONS
+# Each round runs in a session of its own, started by flow/eco.sh with
+# ECO_ROUND=1, 2 and so on. The detailed router keeps the design of its last
+# run in its session, and in one session a second round's tap balance, which
+# destroys stage cells and nets, stopped it with a segmentation fault in pin
+# access (FlexGCWorker initPA0) on R21's routed database. Round 1 starts from
+# the routed database and extracts it; a later round starts from the database
+# of the round before and reads the parasitics that round extracted from it.
+# A round writes 7_eco_round_N.status: "next" when another round follows, or
+# "done" when the ECO ends with it, and then it also places the fillers and
+# writes the outputs.
+set round 1
+if {[info exists ::env(ECO_ROUND)]} { set round $::env(ECO_ROUND) }
+if {![string is integer -strict $round] || $round < 1} { error "eco: ECO_ROUND must be a round number, not '$round'" }
+set start_db [expr {$round == 1 ? "$results/6_final.odb" : "$results/7_eco_round_[expr {$round - 1}].odb"}]
+if {![file exists $start_db]} { error "eco: no $start_db to start round $round from" }
+file delete -force $results/7_eco_round_$round.status
+puts "eco: round $round from $start_db"
 read_db $start_db
 set ::clock_tree_built 1
 read_sdc $project/constraints/flow.sdc
@@ -39,6 +45,10 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 # detailed route on DRT-1010.
 set extraction_corners {slow ss_100C_1v60 fast ff_n40C_1v95}
 proc extract_and_read {label odb} {
+  extract_only $label $odb
+  read_extraction $label
+}
+proc extract_only {label odb} {
   set script $::project/flow/extract_session.tcl
   set jobs {}
   dict for {corner name} $::extraction_corners {
@@ -49,7 +59,10 @@ proc extract_and_read {label odb} {
   }
   # Both sessions must end without error, and each SPEF must exist.
   exec sh -c "[lindex $jobs 0] & first=\$!; [lindex $jobs 1]; second=\$?; wait \$first && test \$second -eq 0"
+}
+proc read_extraction {label} {
   dict for {corner name} $::extraction_corners {
+    if {![file exists $::env(RESULTS_DIR)/7_eco_${label}_$name.spef]} { error "eco: no parasitics 7_eco_${label}_$name.spef" }
     read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_${label}_$name.spef
   }
   # A net that the repair makes or changes has no extracted parasitics. With
@@ -62,7 +75,11 @@ proc extract_and_read {label odb} {
   # values (setRC.tcl), and every other net keeps its extraction.
   est::set_parasitics_src placement
 }
-extract_and_read [expr {$first_round == 1 ? "routed" : "resumed_$first_round"}] $start_db
+if {$round == 1} {
+  extract_and_read routed $start_db
+} else {
+  read_extraction round_[expr {$round - 1}]
+}
 
 # Nets whose wire has a piece that is neither horizontal nor vertical.
 proc diagonal_nets {} {
@@ -524,11 +541,14 @@ report_slack before
 # A round repairs, routes the changed nets again and extracts the result. A
 # further round starts from that extraction when hold, slew or capacitance
 # still fail, since a round's new and changed nets are sized on placement
-# estimates before they are routed. The loop ends at the first clean round,
-# and after the fourth.
-set rounds 4
+# estimates before they are routed. The ECO ends at the first clean round
+# whose tap balance changed nothing, or after the last balance round, and
+# always after the fifth.
+set rounds 5
+set balance_rounds 3
 set retuned {}
-for {set round $first_round} {$round <= $rounds} {incr round} {
+set done 0
+foreach round [list $round] {
   # Cells that exist before the ECO are locked around detailed placement, so
   # that only new and resized cells move.
   set block [ord::get_db_block]
@@ -551,22 +571,40 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
 
 
   # TAP BALANCE AND ROOT CHAINS
-  # Both are set on placement parasitics at the clock stage. In the first
-  # round the taps of the trunk trees are balanced again on the extraction
-  # (flow/clock_taps.tcl), and then the chains at the roots of clk_smp and
-  # hclk each gain or lose whole clkbuf_4 stages, as at the clock stage, so
-  # that the latest register of each at the slow corner is at the nearest
-  # stage of clk_core's mean insertion and its mean within 0.30 ns of
-  # clk_core's. Matching the means instead added two stages to hclk and put
-  # its latest register past the insertion target (run R18). The chains are
-  # judged on the figures that the tap balance is expected to leave, since
-  # the nets it changed have only placement estimates until they are routed.
-  if {$round == 1} {
+  # Both are set on placement parasitics at the clock stage. In each of the
+  # first three rounds the taps of the trunk trees are balanced again on the
+  # round's extraction (flow/clock_taps.tcl), and then the chains at the roots
+  # of clk_smp and hclk each gain or lose whole clkbuf_4 stages, so that the
+  # middle of each tree's flops at the slow corner lies nearest the middle of
+  # clk_core's flops, with its latest flop no later than clk_core's and its
+  # mean within 0.30 ns of clk_core's. In mode shift scan_clk drives all
+  # three trees, so the scan skew over every flop is then clk_core's own and
+  # the root muxes' difference: scan_clk reaches clk_core's flops 0.05 ns
+  # later than clk_core does and clk_smp's 0.05 ns earlier than clk_smp does.
+  # With each tree's latest register put at the nearest stage of clk_core's
+  # mean instead, three balance rounds on R21's routed database left clk_smp's
+  # earliest flop (u_sample_capture.smp_in_reset) 0.18 ns before clk_core's
+  # earliest in mode shift, and the scan skew at 0.590 ns against the 0.6 ns
+  # allowed. On R21's sign-off extraction at ff, clk_core's paths into clk_smp
+  # had 1.48 ns of hold slack and those into hclk 0.249 ns, hclk's input ports
+  # 0.425 ns, so a stage on either tree (about 0.09 ns at ff, from the trees'
+  # ratio of fast to slow insertion) needs no hold buffer; their paths into
+  # clk_core and hclk's outputs gain hold, and lose setup they can spare
+  # (1.70 ns at ss at least). Lockup latches count in the mean but not in the span,
+  # since the ECO takes each pin at its active edge (a lockup's falling edge)
+  # and the clock report at its rising edge. Matching the means added two
+  # stages to hclk and put its latest register past the insertion target
+  # (run R18). The chains are judged on the figures that the tap balance is
+  # expected to leave, since the nets it changed have only placement estimates
+  # until they are routed. Each later round balances on what the round before it gave once routed:
+  # one round on expected figures left clk_core's latest register 0.05 ns and
+  # its earliest 0.14 ns past what the balance expected (run R21).
+  set balanced 0
+  if {$round <= $balance_rounds} {
     source [file dirname [info script]]/hooks/clock_figures.tcl
     source [file dirname [info script]]/clock_taps.tcl
     set stage_ns 0.23
     set spread_ns 0.30
-    set tap_step_ns 0.19
     set tap_margin_ns 0.08
     set retuned {}
 
@@ -579,7 +617,8 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
     }
     set shifts {}
     foreach {tree clock} {core clk_core bus hclk} {
-      lassign [rebalance_taps $tree [dict get $slow $clock] $tap_step_ns $tap_margin_ns] moved rerouted
+      lassign [rebalance_taps $tree [dict get $slow $clock] $tap_margin_ns] moved rerouted
+      if {[dict size $moved]} { set balanced 1 }
       set shifts [dict merge $shifts $moved]
       set retuned [dict merge $retuned $rerouted]
     }
@@ -592,20 +631,26 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
         lappend values $value
         lappend named [list $value $name]
       }
-      dict set figures $clock [list [mean_of $values] [tcl::mathfunc::max {*}$values]]
       set named [lsort -real -index 0 $named]
+      set flops {}
+      foreach item $named {
+        if {[string match */CLK [lindex $item 1]]} { lappend flops [lindex $item 0] }
+      }
+      dict set figures $clock [list [mean_of $values] [tcl::mathfunc::max {*}$values] [lindex $flops 0] [lindex $flops end]]
       puts [format "eco: %s expected after the tap balance: mean %.3f ns, latest %.3f ns (%s), earliest %.3f ns (%s)" \
         $clock [mean_of $values] {*}[lindex $named end] {*}[lindex $named 0]]
     }
-    set core_mean [lindex [dict get $figures clk_core] 0]
+    lassign [dict get $figures clk_core] core_mean - core_first core_last
     foreach {clock mux} {clk_smp u_smp_clock_mux.u_mux hclk u_bus_clock_mux.u_mux} {
       set mux_inst [$block findInst $mux]
       set root_net [[$mux_inst findITerm X] getNet]
-      lassign [dict get $figures $clock] mean latest
-      set stages [expr {round(($core_mean - $latest) / $stage_ns)}]
+      lassign [dict get $figures $clock] mean latest first last
+      set stages [expr {round((($core_first + $core_last) - ($first + $last)) / 2.0 / $stage_ns)}]
+      while {$stages > 0 && $last + $stages * $stage_ns > $core_last} { incr stages -1 }
       set least [expr {int(ceil(($core_mean - $spread_ns - $mean) / $stage_ns))}]
       if {$stages < $least} { set stages $least }
-      puts [format "eco: %s mean %.3f ns, latest %.3f ns, clk_core mean %.3f ns" $clock $mean $latest $core_mean]
+      puts [format "eco: %s flops %.3f to %.3f ns, mean %.3f ns; clk_core flops %.3f to %.3f ns, mean %.3f ns" \
+        $clock $first $last $mean $core_first $core_last $core_mean]
       lassign [$mux_inst getLocation] x y
       for {set stage 1} {$stage <= $stages} {incr stage} {
         insert_buffer -net [[[$mux_inst findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
@@ -628,7 +673,10 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
         odb::dbInst_destroy $first
         odb::dbNet_destroy $chained
       }
-      if {$stages != 0} { dict set retuned [$root_net getName] $root_net }
+      if {$stages != 0} {
+        dict set retuned [$root_net getName] $root_net
+        set balanced 1
+      }
       puts [format "eco: %s root chain changed by %d stages" $clock $stages]
     }
     # Clock pins over the slew limit, from the extraction (flow/clock_taps.tcl).
@@ -763,7 +811,15 @@ for {set round $first_round} {$round <= $rounds} {incr round} {
   # loop ended on slew, capacitance and hold alone).
   puts [format "eco: round %d ends with hold %.3f ns, %d slew and %d capacitance misses, %d antenna nets" \
     $round $hold_ns $slew_misses $cap_misses $antenna_left]
-  if {$hold_ns >= 0 && $slew_misses == 0 && $cap_misses == 0 && $antenna_left == 0} break
+  set done [expr {($hold_ns >= 0 && $slew_misses == 0 && $cap_misses == 0 && $antenna_left == 0
+                   && (!$balanced || $round >= $balance_rounds)) || $round >= $rounds}]
+}
+if {!$done} {
+  set status [open $results/7_eco_round_$round.status w]
+  puts $status next
+  close $status
+  puts "eco: round $round done, round [expr {$round + 1}] follows"
+  exit 0
 }
 
 # FILL CELLS
@@ -789,3 +845,7 @@ write_verilog -remove_cells $physical $results/7_eco.v
 # The last round's extraction stands for the timing after the ECO.
 report_slack after
 report_clock_figures
+set status [open $results/7_eco_round_$round.status w]
+puts $status done
+close $status
+puts "eco: ended after round $round"
