@@ -123,12 +123,9 @@ proc eco_add_stage {driver tap_net index} {
     -buffer_name ${tap_net}_delay_eco_$index -net_name ${tap_net}_eco_$index
 }
 
-# Balances the taps of one tree (core or bus). SLOW maps each register clock
-# pin of the tree's clock to its insertion at the slow corner in ns. Returns
-# the expected shift of each register moved, and the nets that changed their
-# pins without a new cell on them, which must be routed again. A tap gains at
-# most MOST_ADDED stages.
-proc rebalance_taps {tree slow margin_ns {most_added 4}} {
+# The taps of one tree (core or bus) that have registers below them: tap net
+# name -> {mean insertion, driver, chain length, register pins, insertions}.
+proc eco_tree_taps {tree slow} {
   set block [ord::get_db_block]
   set taps {}
   foreach net [$block getNets] {
@@ -143,8 +140,19 @@ proc rebalance_taps {tree slow margin_ns {most_added 4}} {
     }
     set driver [$block findInst [string range $name 0 end-6]]
     if {$driver eq "NULL"} { error "tap balance: no driver for $name" }
-    dict set taps $name [list [mean_of $values] $driver [llength [eco_tap_chain $driver $name]] $pins]
+    dict set taps $name [list [mean_of $values] $driver [llength [eco_tap_chain $driver $name]] $pins $values]
   }
+  if {![dict size $taps]} { error "tap balance: no taps in tree $tree" }
+  return $taps
+}
+
+# Balances the taps of one tree (core or bus). SLOW maps each register clock
+# pin of the tree's clock to its insertion at the slow corner in ns. Returns
+# the expected shift of each register moved, and the nets that changed their
+# pins without a new cell on them, which must be routed again. A tap gains at
+# most MOST_ADDED stages.
+proc rebalance_taps {tree slow margin_ns {most_added 4}} {
+  set taps [eco_tree_taps $tree $slow]
   if {![dict size $taps]} { error "tap balance: no taps in tree $tree" }
   set free {}
   dict for {name info} $taps {
@@ -185,6 +193,46 @@ proc rebalance_taps {tree slow margin_ns {most_added 4}} {
   }
   puts [format "eco: tap balance of %s: %d taps, target %.3f ns, %d stages added, %d taken out, expected tap means %.3f to %.3f ns" \
     $tree [dict size $taps] $target $added $removed [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  return [list $shifts $rerouted]
+}
+
+# TRIM
+# The balance aims each tap's mean at a target, so a tap's latest register can
+# stand up to 0.1 ns past it, and a tap whose stages are worth far more than
+# their count (core_clock_tap_264 to 267 on the outer_1 net, whose 1,679 um put
+# a 0.92 ns edge on their first stage: -0.61 ns for two stages taken out and
+# +0.65 ns for two put back, R22) can swing past it. After the last balance
+# round the ECO therefore takes one stage from each tap whose latest register
+# at the slow corner is later than LATE_NS, and puts one stage in front of each
+# tap whose earliest is earlier than EARLY_NS. Returns what rebalance_taps does.
+proc trim_taps {tree slow late_ns early_ns} {
+  set taps [eco_tree_taps $tree $slow]
+  set shifts {}
+  set rerouted {}
+  set late 0
+  set early 0
+  dict for {name info} $taps {
+    lassign $info mean driver length pins values
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    if {$latest > $late_ns && $length > 0} {
+      set stages -1
+      set input [eco_remove_stage $driver $name]
+      dict set rerouted [$input getName] $input
+      incr late
+    } elseif {$earliest < $early_ns} {
+      set stages 1
+      eco_add_stage $driver $name [expr {$length + 1}]
+      incr early
+    } else {
+      continue
+    }
+    set shift [tap_stage_shift $length $stages]
+    foreach pin $pins { dict set shifts $pin $shift }
+    puts [format "eco: trim tap %s %.3f to %.3f ns, chain %d, %+d stage" $name $earliest $latest $length $stages]
+  }
+  puts [format "eco: trim of %s: %d taps over %.3f ns lost a stage, %d under %.3f ns gained one" \
+    $tree $late $late_ns $early $early_ns]
   return [list $shifts $rerouted]
 }
 

@@ -541,11 +541,18 @@ report_slack before
 # A round repairs, routes the changed nets again and extracts the result. A
 # further round starts from that extraction when hold, slew or capacitance
 # still fail, since a round's new and changed nets are sized on placement
-# estimates before they are routed. The ECO ends at the first clean round
-# whose tap balance changed nothing, or after the last balance round, and
-# always after the fifth.
+# estimates before they are routed. Rounds 1 to 3 balance the clock taps,
+# round 4 trims them (flow/clock_taps.tcl), and the ECO ends with the first
+# clean round from the fourth on, and always after the fifth.
 set rounds 5
 set balance_rounds 3
+set trim_round 4
+# The trim's bounds at ss in mode func. scan_clk reaches clk_core's flops
+# 0.05 ns later than clk_core does (R21), so a latest register at 3.40 ns
+# leaves scan_clk 0.05 ns under the 3.5 ns insertion target; the earliest at
+# 2.90 ns leaves it 0.05 ns under the 0.6 ns skew target.
+set trim_late_ns 3.40
+set trim_early_ns 2.90
 set retuned {}
 set done 0
 foreach round [list $round] {
@@ -599,8 +606,7 @@ foreach round [list $round] {
   # until they are routed. Each later round balances on what the round before it gave once routed:
   # one round on expected figures left clk_core's latest register 0.05 ns and
   # its earliest 0.14 ns past what the balance expected (run R21).
-  set balanced 0
-  if {$round <= $balance_rounds} {
+  if {$round <= $balance_rounds || $round == $trim_round} {
     source [file dirname [info script]]/hooks/clock_figures.tcl
     source [file dirname [info script]]/clock_taps.tcl
     set stage_ns 0.23
@@ -617,8 +623,11 @@ foreach round [list $round] {
     }
     set shifts {}
     foreach {tree clock} {core clk_core bus hclk} {
-      lassign [rebalance_taps $tree [dict get $slow $clock] $tap_margin_ns] moved rerouted
-      if {[dict size $moved]} { set balanced 1 }
+      if {$round == $trim_round} {
+        lassign [trim_taps $tree [dict get $slow $clock] $trim_late_ns $trim_early_ns] moved rerouted
+      } else {
+        lassign [rebalance_taps $tree [dict get $slow $clock] $tap_margin_ns] moved rerouted
+      }
       set shifts [dict merge $shifts $moved]
       set retuned [dict merge $retuned $rerouted]
     }
@@ -641,7 +650,7 @@ foreach round [list $round] {
         $clock [mean_of $values] {*}[lindex $named end] {*}[lindex $named 0]]
     }
     lassign [dict get $figures clk_core] core_mean - core_first core_last
-    foreach {clock mux} {clk_smp u_smp_clock_mux.u_mux hclk u_bus_clock_mux.u_mux} {
+    foreach {clock mux} [expr {$round == $trim_round ? {} : {clk_smp u_smp_clock_mux.u_mux hclk u_bus_clock_mux.u_mux}}] {
       set mux_inst [$block findInst $mux]
       set root_net [[$mux_inst findITerm X] getNet]
       lassign [dict get $figures $clock] mean latest first last
@@ -673,10 +682,7 @@ foreach round [list $round] {
         odb::dbInst_destroy $first
         odb::dbNet_destroy $chained
       }
-      if {$stages != 0} {
-        dict set retuned [$root_net getName] $root_net
-        set balanced 1
-      }
+      if {$stages != 0} { dict set retuned [$root_net getName] $root_net }
       puts [format "eco: %s root chain changed by %d stages" $clock $stages]
     }
     # Clock pins over the slew limit, from the extraction (flow/clock_taps.tcl).
@@ -812,7 +818,7 @@ foreach round [list $round] {
   puts [format "eco: round %d ends with hold %.3f ns, %d slew and %d capacitance misses, %d antenna nets" \
     $round $hold_ns $slew_misses $cap_misses $antenna_left]
   set done [expr {($hold_ns >= 0 && $slew_misses == 0 && $cap_misses == 0 && $antenna_left == 0
-                   && (!$balanced || $round >= $balance_rounds)) || $round >= $rounds}]
+                   && $round >= $trim_round) || $round >= $rounds}]
 }
 if {!$done} {
   set status [open $results/7_eco_round_$round.status w]
