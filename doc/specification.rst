@@ -1203,7 +1203,14 @@ cells from the mux to a flop, and bounds what each stage drives instead.
   round before: a tap driver that loses its whole chain loads its column net itself, so
   the column's other taps come out later (0.05 to 0.11 ns on column 13 of R21 when 17 of
   its 19 taps lost their last stage), and one balance on expected figures left clk_core's
-  latest register 0.05 ns and its earliest 0.14 ns beyond what it expected (R21).
+  latest register 0.05 ns and its earliest 0.14 ns beyond what it expected (R21). A fourth
+  round trims: each tap whose latest register at ss is later than 3.40 ns loses a stage,
+  and each whose earliest is earlier than 2.90 ns gains one, so that scan_clk, which
+  reaches clk_core's flops 0.05 ns later than clk_core does, stays 0.05 ns inside its
+  insertion and skew targets. The balance aims at tap means, so a tap's latest register
+  stands up to 0.1 ns past the target, and the four taps on the outer_1 net, whose first
+  stage takes a 0.92 ns edge, moved by about 0.3 ns a stage (R22). Each round runs in an
+  openroad session of its own (``flow/eco.sh``).
 - Clock pin slew. Sign-off holds every register and SRAM clock pin to 150 ps at tt. The
   ECO times ss and ff only, so in its first round it takes a pin over 0.24 ns at ss as
   over the limit: on sign-off's extraction of run R19 the slew at the clock pins was 1.65

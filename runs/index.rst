@@ -240,3 +240,13 @@ A dash means the stage was not reached.
      - 0
      - 933,577
      - r21-release.rst
+   * - R22
+     - 62ab91f, 4372df7, d68aa28
+     - release build of the ECO's clock balance rounds from an empty folder; trials on R21's databases showed column 13's taps short of their balance and clk_smp's reset register setting the scan skew; three balance rounds left scan_clk at 3.502 ns and 0.603 ns, a fourth round (trim, resumed by hand at d68aa28) took it to 3.448 and 0.391 ns; SIGNOFF PASS; every own check passes; release 1.4
+     - +0.472
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 934,590
+     - r22-release.rst

@@ -8,76 +8,81 @@ decodes the rate-1/2, K = 7 code with a 64-state soft Viterbi decoder, checks th
 hands decoded bytes to the MAC on the east edge, with an AHB-Lite register slave. It is
 hardened flat in sky130hd as one level, `atyrau_demod`, with eight SRAM macros, at 80 MHz.
 
-![Routed design, run R21](runs/r21-route-small.png)
+![Routed design, run R22](runs/r22-route-small.png)
 
-Release 1.3 (doc/release-1.3.rst) is built and judged by run R21 (runs/r21-release.rst),
+Release 1.4 (doc/release-1.4.rst) is built and judged by run R22 (runs/r22-release.rst),
 a build from an empty folder in one clean clone: **SIGNOFF PASS**, all sign-off checks
-passing in both modes at ss, tt and ff. Every project check passes but the clock report,
-which reads scan_clk in mode shift at 3.516 ns of insertion and 0.635 ns of skew at ss
-against 3.5 and 0.6 ns (signoff/pending), so `make signoff` exits 1. Release 1.3 mends
-chip tracking through runs of equal chips (specification, Tracking): frames whose PSDU is
-one repeated octet at RM2 or RM3 lost chip timing on release 1.2, because the timing error
-detector was zero on every chip of such a run. The RTL is frozen at commit 9f33971
+passing in both modes at ss, tt and ff, and every project check passing, the clock report
+among them (scan_clk in mode shift 3.448 ns of insertion and 0.391 ns of skew at ss), so
+`make signoff` exits 0. Release 1.4 changes the ECO only: it balances the clock taps in
+three rounds, each on the extraction of the round before, trims them in a fourth, and sets
+the small trees' root chains by the middle of their flops. Release 1.3 mended chip tracking
+through runs of equal chips (specification, Tracking). The RTL is frozen at commit 9f33971
 (LANES = 16) with the fixes of review findings F2 and F3 and the tracking mend (commits
 4d9708d and 28b3b93): later RTL changes need a reason from a report, a review or a failing
-test. The table gives every target against R21's figure.
+test. The table gives every target against R22's figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.462 ns worst setup at ss in func (u_tracking.work_position[16] to u_farrow_re); shift +15.89 ns | `signoff run` slack, run R21 |
-| Hold at ss, tt and ff, both modes | no violation | +0.053 ns worst at ff, +0.141 ns at tt, +0.401 ns at ss, the same in shift | `signoff run` slack, run R21 |
-| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 200 hold buffers, 2,002 um2, 0.21% of 933,577 um2 of standard cells (fill, taps and decap left out); tt hold +0.141 ns | scripts/hold_report.tcl on sign-off's extraction, run R21 |
-| Clock-pin slew | 150 ps at tt | passes: 134.8 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R21 |
-| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.094 ns at an SRAM address pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R21 |
-| Antenna | no violation | passes: 0 nets break an antenna rule | `signoff run` antenna, run R21 |
-| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 2,475 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R21 |
-| Clock insertion | 3.5 ns at most per tree | clk_core 3.466 ns latest register at ss (mean 3.238 ns), hclk 3.165 ns, clk_smp 3.123 ns; **missed**: scan_clk in mode shift 3.516 ns (signoff/pending) | scripts/clock_report.tcl on sign-off's extraction, run R21 (release 1.2: clk_core 3.381 ns, scan_clk 3.426 ns) |
-| Clock skew | 0.6 ns within each domain | clk_core 0.597 ns at ss (0.325 at tt, 0.211 at ff), hclk 0.278 ns, clk_smp 0.191 ns; **missed**: scan_clk in mode shift 0.635 ns (signoff/pending) | scripts/clock_report.tcl on sign-off's extraction, run R21 (release 1.2: clk_core 0.498 ns, scan_clk 0.498 ns) |
-| Tree means | the three functional trees within 0.4 ns | within 0.194 ns at each of ss, tt and ff | scripts/clock_report.tcl on sign-off's extraction, run R21 |
-| Static IR drop | 2% per rail | 0.35% (6.35 mV) on VDD and 0.35% (6.29 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R21 |
-| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R21 |
-| SRAM address and mask pin slew | 0.1 ns | 0.094 ns worst (u_pm.u_sram/addr1[7]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R21 |
-| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.06 by 2140.64 um (1.399 to 1), die 3015.30 by 2162.40 um, fixed; 46.6% at the floorplan, 48.4% after the ECO | scripts/utilization.py, run R21 |
-| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R21 |
-| Cells | about 38,000 (estimate), LANES 16 to 48 | 92,053 after synthesis at LANES = 16, the smallest allowed | run R21 synthesis |
-| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R21 |
+| Core clock | 80 MHz (12.5 ns), setup at ss_100C_1v60 with 5% OCV and 0.375 ns uncertainty | +0.472 ns worst setup at ss in func (u_tracking.work_position[16] to u_farrow_re); shift +15.98 ns | `signoff run` slack, run R22 |
+| Hold at ss, tt and ff, both modes | no violation | +0.053 ns worst at ff, +0.134 ns at tt, +0.393 ns at ss, the same in shift | `signoff run` slack, run R22 |
+| Hold buffers | under 8% of standard-cell area, by domain pair and corner | 249 hold buffers, 2,492 um2, 0.27% of 934,590 um2 of standard cells (fill, taps and decap left out); tt hold +0.134 ns | scripts/hold_report.tcl on sign-off's extraction, run R22 |
+| Clock-pin slew | 150 ps at tt | passes: 136.3 ps worst at tt (sign-off's clocks check, 16 of 16 items) | `signoff run` clocks, run R22 |
+| Slew and capacitance limits | Liberty and SDC limits at every corner | passes: no pin over a slew, capacitance or fanout limit in either mode at ss, tt or ff (19 of 19 items; worst slew 0.094 ns at an SRAM address pin, which the specification holds to 0.1 ns) | `signoff run` electrical, run R22 |
+| Antenna | no violation | passes: 0 nets break an antenna rule | `signoff run` antenna, run R22 |
+| Routing, DRC, LVS, parasitics | clean | routing (0 opens, 0 violations), DRC (3 of 3 items, 236 rules, 2,211 s), LVS (12 of 12) and parasitics (3 of 3) pass | `signoff run`, run R22 |
+| Clock insertion | 3.5 ns at most per tree | clk_core 3.398 ns latest register at ss (mean 3.271 ns), hclk 3.348 ns, clk_smp 3.327 ns, scan_clk in mode shift 3.448 ns | scripts/clock_report.tcl on sign-off's extraction, run R22 (release 1.3: clk_core 3.466 ns, scan_clk 3.516 ns, missed) |
+| Clock skew | 0.6 ns within each domain | clk_core 0.391 ns at ss (0.232 at tt, 0.153 at ff), hclk 0.236 ns, clk_smp 0.192 ns, scan_clk in mode shift 0.391 ns (0.296 at tt, 0.207 at ff) | scripts/clock_report.tcl on sign-off's extraction, run R22 (release 1.3: clk_core 0.597 ns, scan_clk 0.635 ns, missed) |
+| Tree means | the three functional trees within 0.4 ns | within 0.124 ns at each of ss, tt and ff (0.012 ns at ss) | scripts/clock_report.tcl on sign-off's extraction, run R22 |
+| Static IR drop | 2% per rail | 0.35% (6.36 mV) on VDD and 0.35% (6.31 mV) on VSS (estimate: the SRAMs at the specified 3 mW each, workload activity) | `signoff run` ir, run R22 |
+| Setup and hold uncertainty | 0.375 ns on clk_core, 3% of period elsewhere, 50 ps hold, 150 ps more hold at every SRAM pin | in constraints/func.sdc and shift.sdc; sign-off's sdc check passes | `signoff run` sdc, run R22 |
+| SRAM address and mask pin slew | 0.1 ns | 0.093 ns worst (u_sv0.u_sram/addr1[6]), 0 of 173 pins over | scripts/sram_pin_slew.tcl on sign-off's ss extraction, run R22 |
+| Outline | rectangle 1.4:1, 46% starting utilisation | core 2995.06 by 2140.64 um (1.399 to 1), die 3015.30 by 2162.40 um, fixed; 46.6% at the floorplan, 48.4% after the ECO | scripts/utilization.py, run R22 |
+| Signal and grid layers | signals met1 to met4, grid met4 and met5 | no signal above met4; routing check passes | `signoff run` routing, run R22 |
+| Cells | about 38,000 (estimate), LANES 16 to 48 | 92,053 after synthesis at LANES = 16, the smallest allowed | run R22 synthesis |
+| Decoded rate | 500 kb/s on each of eight channels at once | 500.0 kb/s lowest channel (`FIGURE decoded_kbps`) | bench run workload, `signoff run` bench, run R22 |
 | Rate switch | rate mode at the despreader within 256 chip periods of the last header chip, all eight channels together | 27 chips held in the ring at the switch, worst frame | bench runs switch, reset_smp |
 | Search time | ceil(96/LANES) passes, 6 at 16 lanes | every preamble of more than 8 periods received, shortest received 2 | bench run search |
-| Chip tracking | timing tracking for the whole frame | 0.067 chip largest timing error through 3,000 equal chips after the preamble at 20 dB within 80 ppm and 23 kHz (model, bit-exact with the RTL); four frames of one repeated octet in bench run overflow end GOOD | tests/unit/tracking/loop_check.py; `signoff run` bench, run R21 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R21 |
-| Coverage | 90% of lines and branches | passes (99.4% of lines, 98.2% of branches, 12 of 12 items) | `signoff run` coverage, run R21 |
+| Chip tracking | timing tracking for the whole frame | 0.067 chip largest timing error through 3,000 equal chips after the preamble at 20 dB within 80 ppm and 23 kHz (model, bit-exact with the RTL); four frames of one repeated octet in bench run overflow end GOOD | tests/unit/tracking/loop_check.py; `signoff run` bench, run R22 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | passes (26 of 30 over all modules, 18 of 20 in control; six survivors listed below) | `signoff run` mutants, run R22 |
+| Coverage | 90% of lines and branches | passes (99.4% of lines, 98.2% of branches, 12 of 12 items) | `signoff run` coverage, run R22 |
 Figures that rest on the SRAMs' typical-only models (hold and setup at the macro pins, the
 read paths, the SRAM clock advance, IR drop and power) are estimates.
 
 ## Status
 
-Release 1.3 is the current release. Against release 1.2 (commit 2dc0307, run R20) its
-tracking takes a quarter of the Gardner product at each chip's midpoint where the phase
-bends at both ends of the chip's interval, so that every chip of a run of equal chips
-steers the timing loop; the sample history keeps six samples a channel; the outline is
-fixed at release 1.2's core in `flow/config.mk`, since the midpoint datapath adds about
-7,100 cells (92,053 standard cells at synthesis); and the ECO buffers an SRAM output over
-its capacitance limit and moves a stronger buffer to an SRAM address or mask pin over
-0.095 ns. Run overflow of the bench carries four frames whose PSDU is one repeated octet,
-and run errors has its weak frames where the detection margins and the traceback start
-state matter again (26 of 30 mutants caught, 18 of 20 in control).
+Release 1.4 is the current release. Against release 1.3 (commit 6aa93c7, run R21) its ECO
+balances the clock taps in each of its first three rounds on the extraction of the round
+before, counts a stage by its place in the chain (0.17 to 0.26 ns, from R21's ECO
+extraction) and moves a tap only where that gains 0.03 ns; a fourth round takes a stage
+from each tap whose latest register at ss passes 3.40 ns and puts one in front of each
+whose earliest is under 2.90 ns; the root chains of clk_smp and hclk put the middle of
+their flops nearest the middle of clk_core's; and each round runs in a session of its own
+(`flow/eco.sh`). Release 1.3's ECO balanced the taps once, on figures it expected, and left
+scan_clk in mode shift at 3.516 ns and 0.635 ns.
 
-Run R21 built it from an empty build folder: `make globalroute NUM_CORES=10` and `make eco
-NUM_CORES=14` at 28b3b93, then, after a first sign-off showed u_sv1.u_sram/dout1[0] at
-39.4 fF against 27.6 fF and the project's check read u_cb0.u_sram/wmask0[2] at 0.101 ns,
-`make eco NUM_CORES=14` and `make signoff NUM_CORES=14 SIGNOFF_ARGS="--record -j 12"` at
-6aa93c7 (its earlier stages kept by their content stamps) and `make handoff`. The second ECO (2,131 s) made
-the same tap balance (91 stages taken out, 7 added; expected clk_core latest 3.416 ns),
-buffered the SRAM output, moved two address and mask pin buffers (buf_8 to buf_12), and
-ended after two rounds with hold +0.053 ns and no slew, capacitance or antenna miss.
-Sign-off (2,475 s to its last check, DRC): **SIGNOFF PASS**, 28 checks pass; setup +0.462
-ns at ss, hold +0.053 ns at ff (+0.141 ns at tt, +0.401 ns at ss) in both modes, clock-pin
-slew 134.8 ps at tt. Own checks: scan shift (8 chains of 2,147 to 2,148 flops), four-state
-reset, hold (200 hold buffers, 0.21% of cell area), SRAM pin slew (0.094 ns) and
-utilization pass; the clock report passes clk_core (3.466 ns latest, 0.597 ns skew), hclk
-and clk_smp but misses scan_clk in mode shift (3.516 ns, 0.635 ns), so `make signoff`
-exits 1. The hand-off views read back (334 s), with the models within 0.13 ns of the
-netlist.
+Run R22 built it from an empty build folder: `make globalroute NUM_CORES=10` and `make
+final NUM_CORES=9` at 62ab91f, `make eco NUM_CORES=14` at 4372df7 (rounds 1 to 3, 4,142
+s), then the fourth round at d68aa28 resumed from the third round's database with
+`flow/eco.sh 14 LOG 4`, the make target's GDS step and its eco stamp by hand (runs/r22-release.rst
+says why), and `make signoff NUM_CORES=14 SIGNOFF_ARGS="--record -j 12"` and `make handoff`
+at d68aa28. After the third round scan_clk read 3.502 ns and 0.603 ns; the trim took a
+stage from 34 taps and put one in front of 4, and the ECO ended with hold +0.053 ns and no
+slew, capacitance or antenna miss. Sign-off (2,274 s to its last check): **SIGNOFF PASS**,
+28 checks pass; setup +0.472 ns at ss, hold +0.053 ns at ff (+0.134 ns at tt, +0.393 ns at
+ss) in both modes, clock-pin slew 136.3 ps at tt. Own checks: scan shift (8 chains of 2,147
+to 2,148 flops), four-state reset, hold (249 hold buffers, 0.27% of cell area), the clock
+report (clk_core 3.398 ns latest and 0.391 ns skew at ss, scan_clk in mode shift 3.448 and
+0.391 ns, means within 0.124 ns), SRAM pin slew (0.093 ns) and utilization (48.4%) pass.
+The hand-off views read back (383 s), with the models within 0.13 ns of the netlist.
+
+Release 1.3 (run R21, doc/release-1.3.rst) mended chip tracking: each chip also takes the
+interpolant at its midpoint, and where the differential detector is zero and the phase
+bends at both ends of the chip's interval, a quarter of the Gardner product is the timing
+error; the sample history keeps six samples a channel; the outline is fixed at release
+1.2's core in `flow/config.mk`; and the ECO buffers an SRAM output over its capacitance
+limit and moves a stronger buffer to an SRAM address or mask pin over 0.095 ns. Run
+overflow of the bench carries four frames whose PSDU is one repeated octet.
 
 Release 1.2 (run R20) is summarised below as it was released. Against release 1.1 (commit 9cede7a, run R14) its
 floorplan keeps every cell out of the routing row along each SRAM north and south face
@@ -105,9 +110,10 @@ against 150 ps). Run R20 (runs/r20-release.rst) added a clock pin slew step to t
 to finishing were kept by their content stamps.
 
 Release 1.1 is built from its commit: `git checkout 9cede7a`, then `make signoff
-NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder; releases 1.2 and 1.3
-likewise from commits 2dc0307 and 6aa93c7. Runs repeat exactly only up to global routing
-(Known weaknesses), so a later build's figures may differ by a little from R20's and R21's.
+NUM_CORES=14 SIGNOFF_ARGS="-j 12"` with an empty build folder; releases 1.2, 1.3 and 1.4
+likewise from commits 2dc0307, 6aa93c7 and d68aa28. Runs repeat exactly only up to global
+routing (Known weaknesses), so a later build's figures may differ by a little from R20's,
+R21's and R22's.
 
 Run R20 ran `make eco NUM_CORES=14` and `make signoff NUM_CORES=14 SIGNOFF_ARGS="--record
 -j 12"` at 2dc0307. Its ECO (2,851 s) took out 67 balance stages and added 28 as in R19,
@@ -176,14 +182,25 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   not on the database alone. Nothing here reproduced the R12 and R14 split; 14 threads,
   stage inputs rebuilt from synthesis and R14's machine load were not tried, so its cause is
   still not found and no setting is pinned for it.
-- The clock tree is balanced twice: at the clock stage on placement estimates, and again
-  in the ECO on its extraction of the routed database (run R19). The ECO counts 0.19 ns a
-  clkbuf_2 stage. Stages taken out moved their taps by -0.19 ns on average, but a first
-  stage put in front of a tap that had none moved it by only +0.14 ns (+0.075 to +0.20 ns),
-  since the tap then sees a sharp edge in place of the column net's slow one, so the early
-  taps land up to 0.12 ns short of their aim. The clock-stage estimate does not follow the
-  routed clock layers, so the bar for routing in the specification still rests on the
-  change that routing made to other trees.
+- The clock tree is balanced at the clock stage on placement estimates, and again in the
+  ECO's first three rounds, each on the extraction of the round before, with a fourth round
+  that trims the taps beyond 3.40 ns and 2.90 ns at ss (run R22). A stage counts by its place
+  in the chain (0.17 to 0.26 ns, from R21's ECO extraction), but what it is worth depends on
+  the edge at the chain's first stage: the four taps on the outer_1 net, whose first stage
+  takes a 0.92 ns edge, moved by about 0.3 ns a stage and swung across the target in each
+  of R22's balance rounds. A tap that loses its whole chain loads its column net and makes
+  the column's other taps 0.05 to 0.11 ns later, which the next round takes up only in part,
+  so the target rose from 3.214 to 3.291 ns over R22's three rounds and the third round's
+  added stages put 34 taps' latest registers over 3.40 ns until the trim took them back.
+  The trim's bounds leave scan_clk 0.05 ns inside its targets and rest on the root muxes'
+  difference of 0.05 ns measured on R21; the ECO does not time mode shift itself. The
+  clock-stage estimate does not follow the routed clock layers, so the bar for routing in
+  the specification still rests on the change that routing made to other trees.
+- R22's fourth ECO round ran at d68aa28 in a session resumed from the database that the
+  third round of `make eco` at 4372df7 wrote; the GDS step and the eco stamp were then run
+  and written by hand with the make target's commands. d68aa28 runs rounds 1 to 3 as
+  4372df7 does, but a `make eco` of d68aa28 from an empty folder was not run, and the ECO's
+  rounds have not been shown to repeat exactly, so such a build may differ from R22.
 - The ECO's clock pin slew step judges tt's 150 ps limit at ss, through the ss to tt ratio
   of 1.65 to 1.70 read on R19's sign-off extraction, since the ECO times ss and ff only.
   A driver whose ratio is larger would pass the ECO and fail sign-off.
@@ -198,8 +215,8 @@ Known weaknesses, found by reasoning or by probes and not fixed:
   phr_wait in place of phr_cut its twelve runs took 58 s in all on a machine with a load of
   about 14 (`signoff run --only design,bench`).
 
-`make ci` (the test command of `.ci/run`) passed 11 steps of 11 in 731 s in a clean clone of
-commit 5342209, the release 1.3 tree, beside no other run. CI (`.ci/run`) passed on a clean clone of commit 6a987f2 with an empty HOME in 1,436 s (24
+`make ci` (the test command of `.ci/run`) passed 11 steps of 11 in 665 s in a clean clone of
+commit d68aa28, the release 1.4 tree, beside no other run (in 731 s on 5342209, release 1.3). CI (`.ci/run`) passed on a clean clone of commit 6a987f2 with an empty HOME in 1,436 s (24
 minutes). On commit 44846ad it passed 10 steps of 10 in 1,535 s at the lowest scheduling
 priority beside R11's global placement: the flow step (placement without timing) took 904
 s and the function checks (mutants and coverage included) 1,224 s beside it. On commit
